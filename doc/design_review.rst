@@ -1,0 +1,107 @@
+==============================
+Poteau-QKV Design Review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work from the requirements and the plan
+alone, and a second set of cases was raised later from the same documents.
+Each finding below gives the failing case, its severity, the fix that the
+specification now holds, and the testbench run (``+test=NAME``) or flow run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The shadow was loaded only on the next pass's first column, so the
+       last pass of a layer was never drained and the workload hung.
+     - High
+     - A last-column bit freezes each pass into the shadow on its own last
+       column, and the drain starts a fixed count later.
+     - ``workload`` completes and prints its figures; the latency check
+       covers the last pass of every layer.
+   * - R2
+     - Vectors went to the idle half and halves swapped at layer end, so
+       after reset every layer read the previous layer's vector.
+     - High
+     - Vector ``k`` is loaded into half ``k mod 2`` and layer ``k`` reads
+       half ``k mod 2``.
+     - ``short3``: three layers straight after reset with different vectors.
+   * - R3
+     - The lane's control bits reached the accumulator one stage ahead of
+       the product, so a row whose only weight is in column 2,047 summed to 0.
+     - Medium
+     - The lane delays its control bits by one register. The undelayed valid
+       enables the product register.
+     - ``short3``: single non-zero weight in column 0 and in column 2,047,
+       with ``wgt_valid`` bubbles there.
+   * - R4
+     - Double rounding of value rows (sum 81, multiplier 1, shift 1 gave 2).
+     - Medium
+     - The requantizer rounds to odd, so the final round half to even is exact.
+     - Model unit tests (ties, the 81/1/1 case); ``extremes``.
+   * - R5
+     - The position advanced before the flagged pass's write-back, so its KV
+       words went to the next page.
+     - Medium
+     - Every pass carries its own position and page entry to the drain and
+       the write-back.
+     - ``advance``: positions 14 to 16 and 1,022 to 1,025, every KV address
+       checked.
+   * - R6
+     - Toggle handshakes were reset on one side only, which replayed or
+       invented table accesses and raised a spurious ``irq``.
+     - Medium
+     - Both ends of every handshake clear on either reset. An access in
+       flight at a core reset ends with SLVERR.
+     - ``core_reset`` and ``cfg_reset``, each with an access in the first
+       cycle after the reset ends.
+   * - R7
+     - A core reset in mid-pass misframed the streams.
+     - Medium
+     - Superseded by S2: the system restarts the streams with the core reset.
+     - ``core_reset`` in mid-pass, mid-load, mid-stream and mid-advance.
+   * - R8
+     - The core read static registers directly, so a configuration reset in
+       mid-layer changed the KV addresses of the running layer.
+     - Medium
+     - The core copies the configuration at each layer's first column.
+     - ``cfg_reset`` in mid-layer.
+   * - R9
+     - A combinational ``wgt_ready`` missed its budget, and a registered one
+       accepted a beat on the first edge of reset.
+     - Medium
+     - The reset is registered once at its port, and the handshake output
+       registers take the raw reset in their next state.
+     - ``core_reset`` with every source valid; placed timing of the reset
+       paths in ``func``.
+   * - S1
+     - The next token's first layer took its position copy before the
+       counter advanced, so its keys went to the previous token's slot.
+     - High
+     - The position increments at the boundary of the flagged pass. Only the
+       table advance waits for the drain.
+     - ``advance``: each token's layer follows the flagged pass at once.
+   * - S2
+     - After a core reset, weights and vectors could not be realigned, and
+       the loader discarded the first vector after power-up.
+     - High
+     - The system restarts both stream sources and the query receiver with
+       ``rst_n``. The first beats after a reset are a layer header and the
+       start of vector 0, and nothing is discarded.
+     - ``core_reset``: a fresh layer after each reset is correct.
+   * - S3
+     - After a configuration reset alone, the next layer ran with reset
+       values.
+     - Medium
+     - ``CONTROL.RUN`` is cleared by the configuration reset, and each
+       layer's first column waits for it.
+     - ``cfg_reset``: no column is consumed until ``RUN`` is set again.
