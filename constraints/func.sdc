@@ -1,0 +1,102 @@
+# ==============================================================================
+# func.sdc    Functional mode constraints of poteau_qkv
+# ==============================================================================
+
+set_units -time ps -capacitance fF
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+# cfg_clk is divided outside from the source of clk, with rising edges aligned,
+# so every path between the two clocks is timed as a synchronous path.
+create_clock -name clk     -period 709  -waveform {0 354.5} [get_ports clk]
+create_clock -name cfg_clk -period 1418 -waveform {0 709}   [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ==============================================================================
+# Mode
+# ==============================================================================
+
+# Scan shift is off in this mode, so the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ==============================================================================
+# Port environment
+# ==============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load         5                                  [all_outputs]
+
+# ==============================================================================
+# Derates
+# ==============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The macros have a typical view only, so they get twice the margin.
+foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_64x21 fakeram7_256x32} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+    set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# ==============================================================================
+# Port budgets
+# ==============================================================================
+
+# Budgets count from the mean clock arrival at the registers. Before the clock
+# tree is built this is the clock edge itself.
+source /opt/signoff/sdc.tcl
+set core   [at_mean_arrival clk]
+set config [at_mean_arrival cfg_clk]
+
+# Weight stream
+set_input_delay  {*}$core -max 390 [get_ports {wgt_valid wgt_last wgt_data[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {wgt_valid wgt_last wgt_data[*]}]
+set_output_delay {*}$core -max 390 [get_ports wgt_ready]
+set_output_delay {*}$core -min 0   [get_ports wgt_ready]
+
+# Activation stream
+set_input_delay  {*}$core -max 320 [get_ports {act_valid act_last act_data[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {act_valid act_last act_data[*]}]
+set_output_delay {*}$core -max 320 [get_ports act_ready]
+set_output_delay {*}$core -min 0   [get_ports act_ready]
+
+# Query stream
+set_input_delay  {*}$core -max 285 [get_ports qry_ready]
+set_input_delay  {*}$core -min 0   [get_ports qry_ready]
+set_output_delay {*}$core -max 285 [get_ports {qry_valid qry_last qry_data[*]}]
+set_output_delay {*}$core -min 0   [get_ports {qry_valid qry_last qry_data[*]}]
+
+# AXI4 write master
+set_input_delay  {*}$core -max 355 [get_ports m_axi_* -filter {direction == input}]
+set_input_delay  {*}$core -min 0   [get_ports m_axi_* -filter {direction == input}]
+set_output_delay {*}$core -max 355 [get_ports m_axi_* -filter {direction == output}]
+set_output_delay {*}$core -min 0   [get_ports m_axi_* -filter {direction == output}]
+
+# AXI4-Lite slave and interrupt
+set_input_delay  {*}$config -max 709 [get_ports s_axil_* -filter {direction == input}]
+set_input_delay  {*}$config -min 0   [get_ports s_axil_* -filter {direction == input}]
+set_output_delay {*}$config -max 709 [get_ports {irq s_axil_*} -filter {direction == output}]
+set_output_delay {*}$config -min 0   [get_ports {irq s_axil_*} -filter {direction == output}]
+
+# Resets
+set_input_delay  {*}$core   -max 355 [get_ports rst_n]
+set_input_delay  {*}$core   -min 0   [get_ports rst_n]
+set_input_delay  {*}$config -max 355 [get_ports cfg_rst_n]
+set_input_delay  {*}$config -min 0   [get_ports cfg_rst_n]
+
+# Scan
+set_input_delay  {*}$core -max 355 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 355 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
