@@ -1,0 +1,135 @@
+#==============================================================================
+# cts.tcl    Clock trees, SRAM clocks and timing repair
+#==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+load_design
+
+set block [ord::get_db_block]
+
+set start_time [clock seconds]
+proc elapsed {step} {
+    puts [format "cts: %-24s %5d s" $step [expr {[clock seconds] - $::start_time}]]
+}
+
+#------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+#------------------------------------------------------------------------------
+
+# Source of a clock net through buffers and inverters alone: the clock
+# port, or the clock gate or other cell that drives the branch
+proc branch_source {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+                return [branch_source [[$inst findITerm A] getNet]]
+            }
+            return [$inst getName]
+        }
+    }
+    error "cts: clock net [$net getName] has no source"
+}
+
+# Left on, the tree builder gives the SRAMs a tree of their own that runs
+# ahead of the registers'. They rejoin the register tree once it stands,
+# on a leaf of the same branch, so that a free clock stays free.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clocks $pin [branch_source [$pin getNet]]
+        $pin disconnect
+    }
+}
+
+#------------------------------------------------------------------------------
+# Trees
+#------------------------------------------------------------------------------
+
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew
+elapsed "clock trees"
+
+#------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+#------------------------------------------------------------------------------
+
+# Leaf nets of the tree: driven by a buffer, reaching flip-flop clock pins
+set leaves {}
+foreach net [$block getNets] {
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[is_flop [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr flops
+        }
+    }
+    if {$flops > 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaves $net $driver
+    }
+}
+
+foreach {pin root} $sram_clocks {
+    lassign [[$pin getInst] getLocation] macro_x macro_y
+    set best ""
+    set best_distance inf
+    foreach {net driver} $leaves {
+        if {[branch_source $net] ne $root} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of $root for [[$pin getInst] getName]"
+    }
+    $pin connect $best
+}
+elapsed "SRAM clocks"
+
+#------------------------------------------------------------------------------
+# Repair
+#------------------------------------------------------------------------------
+
+# Read again behind the tree, the constraints propagate the clocks and count
+# the port budgets from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+elapsed "repair"
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_file [file join $stage_dir cts.rpt]
+report_worst_slack -max -digits 1 > $report_file
+report_tns -max -digits 1 >> $report_file
+report_worst_slack -min -digits 1 >> $report_file
+report_tns -min -digits 1 >> $report_file
+report_clock_skew -digits 1 >> $report_file
+report_checks -path_delay max -group_path_count 10 -format end >> $report_file
+report_checks -path_delay min -group_path_count 10 -format end >> $report_file
+report_design_area >> $report_file
+
+save_design
+elapsed "done"

@@ -1,0 +1,80 @@
+#==============================================================================
+# pdn.tcl    Tap cells and power grid
+#==============================================================================
+
+# Sourced by floorplan.tcl once the macros stand.
+set block [ord::get_db_block]
+set geometry [outline]
+dict with geometry {}
+
+#------------------------------------------------------------------------------
+# Taps
+#------------------------------------------------------------------------------
+
+# The halo also cuts the rows around the macros.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+#------------------------------------------------------------------------------
+# Supplies
+#------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+#------------------------------------------------------------------------------
+# Core grid
+#------------------------------------------------------------------------------
+
+proc strap {layer values} {
+    dict with values {}
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset
+}
+
+define_pdn_grid -name core -voltage_domains Core -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+strap M5 $m5_strap
+strap M6 $m6_strap
+strap M8 $m8_strap
+strap M9 $m9_strap
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
+
+#------------------------------------------------------------------------------
+# Macro grid
+#------------------------------------------------------------------------------
+
+# Fakeram supply pins are M4 bars, reached from the M5 straps over them.
+define_pdn_grid -name macros -macro -default -voltage_domains Core \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+#------------------------------------------------------------------------------
+# Notch stays free of the grid
+#------------------------------------------------------------------------------
+
+set notch_box [list [dbu $die_xn] [dbu $die_yn] [dbu $die_x1] [dbu $die_y1]]
+set in_notch 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMax] > [lindex $notch_box 0] && [$box yMax] > [lindex $notch_box 1]
+                && [$box xMin] < [lindex $notch_box 2] && [$box yMin] < [lindex $notch_box 3]} {
+                incr in_notch
+            }
+        }
+    }
+}
+if {$in_notch > 0} {
+    error "pdn: $in_notch grid shapes lie in the notch"
+}

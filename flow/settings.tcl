@@ -1,0 +1,286 @@
+#==============================================================================
+# settings.tcl    Layout settings of poteau_qkv, by stage
+#==============================================================================
+
+set flow_dir    [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+#------------------------------------------------------------------------------
+# Files
+#------------------------------------------------------------------------------
+
+# make gives each stage its input, its output database and its folder.
+set design       [setting_from_env DESIGN_TOP poteau_qkv]
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set stage_input  [setting_from_env INPUT  $project_dir/build/synth/$design.v]
+set stage_output [setting_from_env OUTPUT $project_dir/build/layout/$design.odb]
+set stage_dir    [setting_from_env STAGE_DIR [file dirname $stage_output]]
+set sdc_file     [setting_from_env SDC_FUNC $project_dir/constraints/func.sdc]
+set threads      [setting_from_env THREADS 4]
+
+#------------------------------------------------------------------------------
+# Libraries, slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C) corners
+#------------------------------------------------------------------------------
+
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set macro_cells  {fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_64x21 fakeram7_256x32}
+
+set tech_lef     [setting_from_env TECH_LEF $lef_dir/asap7_tech_1x_201209.lef]
+set cell_lefs    [setting_from_env CELL_LEFS [list $tech_lef \
+                      $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]]
+set macro_lefs   [setting_from_env MACRO_LEFS [lmap macro $macro_cells {
+                      string cat $lef_dir/$macro.lef}]]
+set cell_libs    [setting_from_env CELL_LIBS [concat {*}[lmap vt {LVT SLVT} {list \
+                      $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                      $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib}]]]
+set fast_libs    [setting_from_env CELL_LIBS_FAST [concat {*}[lmap vt {LVT SLVT} {list \
+                      $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+                      $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib}]]]
+# The macros ship a typical view only, which the constraints derate.
+set macro_libs   [setting_from_env MACRO_LIBS [lmap macro $macro_cells {
+                      string cat $lib_dir/$macro.lib}]]
+
+# Synthesis bars scan flops and clock gates, which layout adds and sizes.
+set dont_use_cells [lsearch -all -inline -not -regexp \
+    [setting_from_env DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}] {^(SDF|ICG)}]
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+
+set site_name          asap7sc7p5t
+set start_utilization  0.63
+set aspect_ratio       1.6
+set notch_width_share  0.40
+set notch_height_share 0.45
+# Die edge to core edge, four rows and twenty sites
+set core_margin        1.08
+set expected_macro_area 7365
+
+#------------------------------------------------------------------------------
+# Macros
+#------------------------------------------------------------------------------
+
+set macro_halo         2.0
+set pin_channel        12.0
+# Units that share a macro type, told apart by their hierarchy
+set activation_unit    {act}
+set query_unit         {quer|qry}
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+
+set west_pin_layers    {M4 M6}
+set edge_pin_layers    {M5 M7}
+set pin_step_tracks    2
+
+#------------------------------------------------------------------------------
+# Power grid
+#------------------------------------------------------------------------------
+
+set tap_cell           TAPCELL_ASAP7_75t_L
+set tap_distance       25
+set rail_width         0.018
+set m5_strap           {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set m6_strap           {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m8_strap           {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
+set m9_strap           {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
+# Cut pitches that keep V6, V7 and V8 arrays apart by the deck's spacing
+set upper_cut_pitch    0.114
+# The kit gives M8 and M9 no resistance, and IR analysis stops without one.
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+
+set scan_chains        8
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set lockup_cell        DLLx1_ASAP7_75t_L
+set scan_out_buffer    BUFx2_ASAP7_75t_L
+# Strip height of the serpentine order in which chains are cut
+set scan_strip_height  8.64
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set place_density      0.70
+set max_fanout         32
+set setup_margin       0
+
+#------------------------------------------------------------------------------
+# Clock trees
+#------------------------------------------------------------------------------
+
+# M5 carries clock wires at a third of the platform's estimate per micron.
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffers      {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew     30
+set hold_margin        5
+
+#------------------------------------------------------------------------------
+# Shared steps
+#------------------------------------------------------------------------------
+
+# Setup is judged at the slow corner, and hold repaired at both.
+proc read_libraries {} {
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach lib [concat $::cell_libs $::macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::fast_libs $::macro_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# The constraints carry the derates and the mode.
+proc set_timing_environment {} {
+    read_sdc $::sdc_file
+    source $::platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance $::m8_resistance
+    set_layer_rc -layer M9 -resistance $::m9_resistance
+    set_dont_use $::dont_use_cells
+    set_max_fanout $::max_fanout [current_design]
+}
+
+proc load_design {} {
+    file mkdir $::stage_dir
+    set_thread_count $::threads
+    read_libraries
+    if {![file exists $::stage_input]} {
+        error "missing $::stage_input"
+    }
+    read_db $::stage_input
+    set_timing_environment
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_design {} {
+    write_db $::stage_output
+    write_def [file rootname $::stage_output].def
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Corners of the L: the box, the inner corner of the notch, and the core
+# inset by the margin, all in microns
+proc outline {} {
+    set block [ord::get_db_block]
+    set xs {}
+    set ys {}
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        lassign $point x y
+        lappend xs [microns $x]
+        lappend ys [microns $y]
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    if {[llength $xs] != 3 || [llength $ys] != 3} {
+        error "outline: the die is not an L ($xs / $ys)"
+    }
+    set m $::core_margin
+    lassign $xs die_x0 die_xn die_x1
+    lassign $ys die_y0 die_yn die_y1
+    return [dict create \
+        die_x0 $die_x0 die_y0 $die_y0 die_x1 $die_x1 die_y1 $die_y1 \
+        die_xn $die_xn die_yn $die_yn \
+        x0 [expr {$die_x0 + $m}] y0 [expr {$die_y0 + $m}] \
+        x1 [expr {$die_x1 - $m}] y1 [expr {$die_y1 - $m}] \
+        xn [expr {$die_xn - $m}] yn [expr {$die_yn - $m}]]
+}
+
+# Clock port behind a clock net, through clock gates, buffers and inverters
+proc clock_root {net} {
+    if {[info exists ::clock_roots($net)]} {
+        return $::clock_roots($net)
+    }
+    set root ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set root [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {$root ne "" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set root [clock_root [[$inst findITerm CLK] getNet]]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set root [clock_root [[$inst findITerm A] getNet]]
+        } else {
+            set root [$inst getName]
+        }
+    }
+    if {$root eq ""} {
+        error "clock net [$net getName] has no source"
+    }
+    set ::clock_roots($net) $root
+    return $root
+}
+
+# Macros of one type, within a unit when its pattern is given
+proc by_name {a b} {
+    return [string compare [$a getName] [$b getName]]
+}
+
+proc macros_of {master_name {unit {}}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name
+            && ($unit eq {} || [regexp $unit [$inst getName]])} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command by_name $found]
+}
+
+# Scan twin of a flip-flop master: DFFHQNxN to SDFHxN, DFFLQNxN to SDFLxN
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> edge size suffix]} {
+        return SDF${edge}${size}_$suffix
+    }
+    return ""
+}
+
+proc is_scan_flop {master_name} {
+    return [regexp {^SDF[HL]x[0-9]+_} $master_name]
+}
+
+proc is_flop {master_name} {
+    return [regexp {^(DFF|SDF)} $master_name]
+}
