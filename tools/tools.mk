@@ -32,6 +32,14 @@ SEED         ?= 1
 # $(call sim_run,TOP,FILES,PLUSARGS)
 sim_run       = $(SIM) sim --seed $(SEED) --top $(1) $(2) $(3)
 
+# Scan and reset checks: threads capped, and netlists with the kit's cell
+# models as libraries and without their specify blocks
+SIM_LIMITS    = --threads $(THREADS) --build-threads $(THREADS)
+# $(call sim_rtl,TOP,FILES,PLUSARGS)
+sim_rtl       = $(SIM) sim --seed $(SEED) $(SIM_LIMITS) --top $(1) $(2) $(3)
+# $(call sim_gates,TOP,CELL_MODELS,FILES,PLUSARGS)
+sim_gates     = $(SIM) sim --seed $(SEED) $(SIM_LIMITS) -nospecify --top $(1) $(addprefix -v ,$(2)) $(3) $(4)
+
 # ==============================================================================
 # Equivalence
 # ==============================================================================
