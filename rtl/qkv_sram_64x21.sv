@@ -1,0 +1,24 @@
+// =============================================================================
+// qkv_sram_64x21.sv
+// Wrapper of the fakeram7_64x21 single-port macro
+// =============================================================================
+
+module qkv_sram_64x21 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [20:0] wdata,
+  output logic [20:0] rdata
+);
+
+  fakeram7_64x21 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
