@@ -20,11 +20,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "cfg_clk", "period_ns": 1.418, "target_ns": 1.418}
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.418,
+      "target_ns": 1.418
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "poteau_qkv_tb",
     "files": [
@@ -38,15 +56,46 @@
       "tb/poteau_qkv_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=review",
+      "+test=advance",
+      "+test=backpressure",
+      "+test=skid",
+      "+test=framing",
+      "+test=collisions",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=extremes"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/poteau_model/block.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeram7_128x64", "fakeram7_64x21", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_64x21",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "layer_cycles_at_64_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "layer_cycles_at_64_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

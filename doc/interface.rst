@@ -98,3 +98,24 @@ Offset    Name            Access  Reset        Fields
 A core access crosses into ``clk`` by a toggle handshake and waits for a
 cycle in which the datapath does not use the macro. Its response follows
 completion.
+
+3 Fixed counts
+==============
+
+The query stream and the KV write-back start each pass a fixed number of
+``clk`` edges after the pass boundary, the edge that accepts the pass's last
+weight beat (edge 0). The counts below were measured on the RTL. In them
+``g`` is the first lane group of the pass whose words go to that output.
+
+===========================================  ========  =============================================
+Event                                        Edge      Condition
+===========================================  ========  =============================================
+``qry_valid`` rises                          34 + 16g  Every earlier query word has been accepted
+``m_axi_awvalid`` and ``m_axi_wvalid`` rise  34 + 16g  Every earlier write has been accepted on AW
+                                                       and W, and fewer than 16 writes are
+                                                       outstanding
+===========================================  ========  =============================================
+
+The read of word A waits for the drain's write of word B to the same macro,
+so it takes place at edge 32. Its data is registered at edge 33 and presented
+at edge 34. Word B follows one edge later when word A is accepted at once.

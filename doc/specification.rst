@@ -247,8 +247,8 @@ t       Pair sequencer register holds (g, p); scale read for x issued
 t+1     Group gather register (8-to-1); scale read for y issued
 t+2     Drain gather register (4-to-1); scale of x registered
 t+3     Requantizer stage 1 of x; scale of y registered
-t+4     Requantizer stage 2 of x; stage 1 of y
-t+5     Rounding and saturation of x; stage 2 of y; cosine and sine read issued
+t+4     Requantizer stage 2 of x; stage 1 of y; cosine and sine read issued
+t+5     Rounding and saturation of x; stage 2 of y; cosine and sine read data
 t+6     Rounding and saturation of y; cosine and sine registered
 t+7     Rotator stage 1 of a
 t+8     Rotator stage 2 of a; stage 1 of b
@@ -257,7 +257,9 @@ t+10    Rounding of b into byte p of word B; word A written (p = 7)
 t+11    Word B written (p = 7)
 ======  ===================================================================
 
-A word is written to its SRAM at the edge given, so word A of a group is
+The cosine and sine are read one edge ahead of need and registered before
+the rotator, so that the macro's clock-to-output time does not feed a
+multiplier. A word is written to its SRAM at the edge given, so word A of a group is
 written 10 edges and word B 11 edges after the group's last pair is selected.
 This meets the specification's limit of 11 with no spare stage. Counted from
 the pass boundary, word A of group ``g`` is written at edge ``30 + 16g`` and
@@ -281,9 +283,11 @@ The lanes stall only at a layer's first column. The first column of layer
 * every KV write of layer ``k-2`` has its write response
 * the ``RUN`` bit of ``CONTROL`` is set
 
-While the lanes wait, accepted weight beats fill the skid FIFO (64 entries).
-``wgt_ready`` is registered and falls while at least four entries are free,
-so the FIFO holds at most 62 beats. The FIFO never writes and reads in the
+The header beats of the layer's first pass are captured before the lanes
+wait, because the wait is at column 0. While the lanes wait, accepted column
+beats fill the skid FIFO (64 entries). ``wgt_ready`` is registered and falls
+while at least four entries are free, so the FIFO holds at most 62 beats, and
+at most ``H + 62`` beats are accepted while the lanes wait. The FIFO never writes and reads in the
 same cycle. Once the layer starts, it is drained with ``wgt_ready`` low and
 the port register empty, and the flow state resumes when it is empty. The last
 beat of every pass therefore takes the flow path, and every count after a pass
