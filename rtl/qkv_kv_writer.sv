@@ -53,8 +53,10 @@ module qkv_kv_writer (
   input  logic [1:0]   m_axi_bresp
 );
 
-  // Each channel holds at most its output register and two queue entries.
-  localparam int CREDITS     = 3;
+  // A fetched word needs a free skid entry when it leaves the word register,
+  // and the read and word registers cannot stall, so each channel admits only
+  // as many words as it has entries.
+  localparam int CREDITS     = 2;
   localparam int OUTSTANDING = 16;
 
   // ==========================================================================
@@ -111,6 +113,7 @@ module qkv_kv_writer (
   // half bookkeeping
   logic [7:0]  written [2];
   logic [1:0]  done;
+  logic [1:0]  issued;
 
   // fetch
   logic        fetch_half;
@@ -143,31 +146,27 @@ module qkv_kv_writer (
   logic [39:0] word_addr;
   logic [6:0]  word_attr;
 
-  // write address queue
-  logic        aw_accept;
-  logic        aw_load;
-  logic        aw_pop;
-  logic        aw_push;
-  logic        aw_head;
-  logic        aw_tail;
-  logic [1:0]  aw_count;
-  logic [39:0] aw_queue_addr  [2];
-  logic [3:0]  aw_queue_cache [2];
-  logic [2:0]  aw_queue_prot  [2];
+  // output skids, two entries a channel
+  logic        skid_rst;
+  logic        entry_tail;
+  logic [3:0]  word_lane;
 
-  // write data queue
+  logic        aw_accept;
+  logic        aw_head;
+  logic [1:0]  aw_valid;
+  logic [1:0]  aw_valid_next;
+  logic [39:0] aw_entry_addr  [2];
+  logic [3:0]  aw_entry_cache [2];
+  logic [2:0]  aw_entry_prot  [2];
+
   logic        w_accept;
-  logic        w_load;
-  logic        w_pop;
-  logic        w_push;
   logic        w_head;
-  logic        w_tail;
-  logic [1:0]  w_count;
-  logic [63:0] w_queue_data [2];
-  logic [1:0]  w_queue_lane [2];
-  logic [63:0] w_next_data;
-  logic [1:0]  w_next_lane;
-  logic [3:0]  lane_strobe;
+  logic [1:0]  w_valid;
+  logic [1:0]  w_valid_next;
+  logic [63:0] w_entry_data [2];
+  logic [3:0]  w_entry_lane [2];
+  logic [63:0] w_out_data;
+  logic [3:0]  w_out_lane;
 
   // responses
   logic        response;
@@ -396,19 +395,38 @@ module qkv_kv_writer (
     end
   end
 
+  // A half keeps its count and done flag until its last response, which can
+  // come after the fetch has finished the other half as well. The fetch marks
+  // a half issued when it leaves it and skips it until the half is freed, so
+  // no staged word is read twice.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued <= '0;
+    end else begin
+      if (fetch_switch) begin
+        issued[fetch_half] <= 1'b1;
+      end
+      if (response_finish) begin
+        issued[response_half] <= 1'b0;
+      end
+    end
+  end
+
   // ==========================================================================
   // Fetch
   // ==========================================================================
 
   // The drain's write takes the staging port; a fetch from that half waits.
   assign fetch_blocked   = kv_wr_en && (kv_wr_half == fetch_half);
-  assign fetch_available = fetch_count < written[fetch_half];
+  assign fetch_available = !issued[fetch_half] && (fetch_count < written[fetch_half]);
   assign fetch_issue     = fetch_available
                         && !fetch_blocked
                         && (aw_pending != CREDITS[1:0])
                         && (w_pending != CREDITS[1:0])
                         && (outstanding != OUTSTANDING[4:0]);
-  assign fetch_switch    = done[fetch_half] && (fetch_count == written[fetch_half]);
+  assign fetch_switch    = done[fetch_half]
+                        && !issued[fetch_half]
+                        && (fetch_count == written[fetch_half]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -465,63 +483,77 @@ module qkv_kv_writer (
                    + {30'd0, word_offset[5:3], word_b, word_offset[2:0], 3'd0};
 
   // ==========================================================================
+  // Output skids
+  // ==========================================================================
+
+  // The word register loads both skids at the same tail. A ready input only
+  // moves its channel's head and valid flags, and the ports show the entry at
+  // the head, so no ready reaches the wide entry registers.
+  assign skid_rst = rst_raw || rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_tail <= 1'b0;
+    end else if (word_valid) begin
+      entry_tail <= !entry_tail;
+    end
+  end
+
+  always_comb begin
+    word_lane = '0;
+    word_lane[word_addr[4:3]] = 1'b1;
+  end
+
+  // ==========================================================================
   // Write address channel
   // ==========================================================================
 
   assign aw_accept = m_axi_awvalid && m_axi_awready;
-  assign aw_load   = !m_axi_awvalid || m_axi_awready;
-  assign aw_pop    = aw_load && (aw_count != 2'd0);
-  assign aw_push   = word_valid && !(aw_load && (aw_count == 2'd0));
-  assign aw_tail   = aw_head ^ aw_count[0];
+
+  always_comb begin
+    aw_valid_next = aw_valid;
+    if (aw_accept) begin
+      aw_valid_next[aw_head] = 1'b0;
+    end
+    if (word_valid) begin
+      aw_valid_next[entry_tail] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst_raw || rst) begin
+    if (skid_rst) begin
+      aw_valid      <= '0;
       m_axi_awvalid <= 1'b0;
-    end else if (aw_load) begin
-      m_axi_awvalid <= (aw_count != 2'd0) || word_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      m_axi_awcache <= '0;
-      m_axi_awprot  <= '0;
-    end else if (aw_pop) begin
-      m_axi_awcache <= aw_queue_cache[aw_head];
-      m_axi_awprot  <= aw_queue_prot[aw_head];
-    end else if (aw_load && word_valid) begin
-      m_axi_awcache <= word_attr[3:0];
-      m_axi_awprot  <= word_attr[6:4];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (aw_pop) begin
-      m_axi_awaddr <= aw_queue_addr[aw_head];
-    end else if (aw_load && word_valid) begin
-      m_axi_awaddr <= word_addr;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      aw_head  <= 1'b0;
-      aw_count <= '0;
     end else begin
-      if (aw_pop) begin
-        aw_head <= !aw_head;
-      end
-      aw_count <= aw_count + {1'b0, aw_push} - {1'b0, aw_pop};
+      aw_valid      <= aw_valid_next;
+      m_axi_awvalid <= |aw_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (aw_push) begin
-      aw_queue_addr[aw_tail]  <= word_addr;
-      aw_queue_cache[aw_tail] <= word_attr[3:0];
-      aw_queue_prot[aw_tail]  <= word_attr[6:4];
+    if (rst) begin
+      aw_head <= 1'b0;
+    end else if (aw_accept) begin
+      aw_head <= !aw_head;
     end
   end
+
+  for (genvar e = 0; e < 2; e++) begin : g_aw_entry
+    always_ff @(posedge clk) begin
+      if (word_valid && (entry_tail == e[0])) begin
+        aw_entry_addr[e]  <= word_addr;
+        aw_entry_cache[e] <= word_attr[3:0];
+        aw_entry_prot[e]  <= word_attr[6:4];
+      end
+    end
+  end
+
+  assign m_axi_awaddr  = aw_entry_addr[aw_head];
+  assign m_axi_awcache = aw_entry_cache[aw_head];
+  assign m_axi_awprot  = aw_entry_prot[aw_head];
+  assign m_axi_awlen   = 8'd0;
+  assign m_axi_awsize  = 3'd5;
+  assign m_axi_awburst = 2'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -531,67 +563,66 @@ module qkv_kv_writer (
     end
   end
 
-  assign m_axi_awlen   = 8'd0;
-  assign m_axi_awsize  = 3'd5;
-  assign m_axi_awburst = 2'd1;
-
   // ==========================================================================
   // Write data channel
   // ==========================================================================
 
-  assign w_accept    = m_axi_wvalid && m_axi_wready;
-  assign w_load      = !m_axi_wvalid || m_axi_wready;
-  assign w_pop       = w_load && (w_count != 2'd0);
-  assign w_push      = word_valid && !(w_load && (w_count == 2'd0));
-  assign w_tail      = w_head ^ w_count[0];
-  assign w_next_data = (w_count != 2'd0) ? w_queue_data[w_head] : word_data;
-  assign w_next_lane = (w_count != 2'd0) ? w_queue_lane[w_head] : word_addr[4:3];
+  assign w_accept = m_axi_wvalid && m_axi_wready;
 
-  always_ff @(posedge clk) begin
-    if (rst_raw || rst) begin
-      m_axi_wvalid <= 1'b0;
-    end else if (w_load) begin
-      m_axi_wvalid <= (w_count != 2'd0) || word_valid;
+  always_comb begin
+    w_valid_next = w_valid;
+    if (w_accept) begin
+      w_valid_next[w_head] = 1'b0;
+    end
+    if (word_valid) begin
+      w_valid_next[entry_tail] = 1'b1;
     end
   end
 
-  // The word goes to the lane of address bits 4:3, the other lanes carry 0.
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        lane_strobe[lane] <= 1'b0;
-      end else if (w_pop || (w_load && word_valid)) begin
-        lane_strobe[lane] <= w_next_lane == lane[1:0];
-      end
-    end
-
-    assign m_axi_wstrb[8*lane +: 8] = {8{lane_strobe[lane]}};
-
-    always_ff @(posedge clk) begin
-      if (w_pop || (w_load && word_valid)) begin
-        m_axi_wdata[64*lane +: 64] <= (w_next_lane == lane[1:0]) ? w_next_data : 64'd0;
-      end
+  always_ff @(posedge clk) begin
+    if (skid_rst) begin
+      w_valid      <= '0;
+      m_axi_wvalid <= 1'b0;
+    end else begin
+      w_valid      <= w_valid_next;
+      m_axi_wvalid <= |w_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      w_head  <= 1'b0;
-      w_count <= '0;
-    end else begin
-      if (w_pop) begin
-        w_head <= !w_head;
-      end
-      w_count <= w_count + {1'b0, w_push} - {1'b0, w_pop};
+      w_head <= 1'b0;
+    end else if (w_accept) begin
+      w_head <= !w_head;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_push) begin
-      w_queue_data[w_tail] <= word_data;
-      w_queue_lane[w_tail] <= word_addr[4:3];
+  for (genvar e = 0; e < 2; e++) begin : g_w_entry
+    always_ff @(posedge clk) begin
+      if (word_valid && (entry_tail == e[0])) begin
+        w_entry_data[e] <= word_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        w_entry_lane[e] <= '0;
+      end else if (word_valid && (entry_tail == e[0])) begin
+        w_entry_lane[e] <= word_lane;
+      end
     end
   end
+
+  assign w_out_data = w_entry_data[w_head];
+  assign w_out_lane = w_entry_lane[w_head];
+
+  // The word goes to the lane of address bits 4:3, the other lanes carry 0.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign m_axi_wdata[64*lane +: 64] = w_out_lane[lane] ? w_out_data : 64'd0;
+    assign m_axi_wstrb[8*lane +: 8]   = {8{w_out_lane[lane]}};
+  end
+
+  assign m_axi_wlast = 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -600,8 +631,6 @@ module qkv_kv_writer (
       w_pending <= w_pending + {1'b0, fetch_issue} - {1'b0, w_accept};
     end
   end
-
-  assign m_axi_wlast = 1'b1;
 
   // ==========================================================================
   // Write responses

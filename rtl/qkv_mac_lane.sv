@@ -34,8 +34,10 @@ module qkv_mac_lane (
   // ---------------------------------------------------------------------------
 
   logic signed [15:0] product;
-  logic               valid_product;
-  logic               first_product;
+  logic               valid_product_low;
+  logic               valid_product_high;
+  logic               first_product_low;
+  logic               first_product_high;
 
   always_ff @(posedge clk) begin
     if (valid_lane) begin
@@ -44,9 +46,13 @@ module qkv_mac_lane (
   end
 
   // The control bits wait one register so that they meet their own product.
+  // Each is kept twice, one copy for each half of the accumulator, so that no
+  // copy drives more than 48 sinks.
   always_ff @(posedge clk) begin
-    valid_product <= valid_lane;
-    first_product <= first_lane;
+    valid_product_low  <= valid_lane;
+    valid_product_high <= valid_lane;
+    first_product_low  <= first_lane;
+    first_product_high <= first_lane;
   end
 
   // ---------------------------------------------------------------------------
@@ -54,15 +60,23 @@ module qkv_mac_lane (
   // ---------------------------------------------------------------------------
 
   logic signed [27:0] accumulator;
+  logic signed [27:0] product_wide;
   logic signed [27:0] sum;
 
   // The first column loads the product behind the adder, so the select is
   // off the carry path.
-  assign sum = accumulator + 28'(product);
+  assign product_wide = 28'(product);
+  assign sum = accumulator + product_wide;
 
   always_ff @(posedge clk) begin
-    if (valid_product) begin
-      accumulator <= first_product ? 28'(product) : sum;
+    if (valid_product_low) begin
+      accumulator[13:0] <= first_product_low ? product_wide[13:0] : sum[13:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_product_high) begin
+      accumulator[27:14] <= first_product_high ? product_wide[27:14] : sum[27:14];
     end
   end
 
