@@ -138,9 +138,11 @@ eqcheck: $(REFERENCE_V) $(NETLIST)
 # Layout
 # ==============================================================================
 
-# Every file in flow/ that is not a stage script is a setting of every stage.
+# Every file in flow/ that is not a stage script is a setting of every stage,
+# but for the scripts that only read a finished layout.
 STAGES       := floorplan place cts route final
-FLOW_SHARED   = $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl,$(wildcard flow/*))
+LAYOUT_READERS := flow/gds.py flow/views.tcl flow/picture.tcl flow/palette.py
+FLOW_SHARED   = $(filter-out $(STAGES:%=flow/%.tcl) $(LAYOUT_READERS),$(wildcard flow/*))
 stage_db      = $(BUILD)/$(1)/$(DESIGN_TOP).odb
 
 # $(call stage_rule,STAGE,INPUT)
@@ -163,25 +165,120 @@ $(eval $(call stage_rule,route,$(call stage_db,cts)))
 $(eval $(call stage_rule,final,$(call stage_db,route)))
 
 # ==============================================================================
+# Layout checks
+# ==============================================================================
+
+LAYOUT_LEFS  := $(CELL_LEFS) $(MACRO_LEFS)
+PLACED_DEF   := $(BUILD)/place/$(DESIGN_TOP).def
+ROUTED_DEF   := $(BUILD)/route/$(DESIGN_TOP).def
+FLOORPLAN_RPT := $(BUILD)/floorplan/floorplan.rpt
+BAD_CASES    := tests/cases/layout
+
+# $(call layout_checks,DEF)
+define layout_checks
+	python3 checks/floorplan_check.py --def $(1) --lef $(LAYOUT_LEFS) \
+	    --settings flow/settings.tcl --floorplan-report $(FLOORPLAN_RPT)
+	CHECK_DEF=$(1) openroad -no_init -exit checks/fanout_check.tcl
+	CHECK_DEF=$(1) openroad -no_init -exit checks/vt_share.tcl
+endef
+
+check-placed: $(call stage_db,place)
+	$(call layout_checks,$(PLACED_DEF))
+
+check-routed: $(call stage_db,route)
+	$(call layout_checks,$(ROUTED_DEF))
+
+# Each check must fail on its bad input.
+check-bad-inputs: $(call stage_db,place)
+	@if python3 checks/floorplan_check.py --def $(PLACED_DEF) --lef $(LAYOUT_LEFS) \
+	    --settings flow/settings.tcl $(BAD_CASES)/settings_high_layers.tcl \
+	    --floorplan-report $(FLOORPLAN_RPT); then echo "floorplan_check passed a bad input"; exit 1; fi
+	@if CHECK_DEF=$(BAD_CASES)/fanout_over.def openroad -no_init -exit checks/fanout_check.tcl; \
+	    then echo "fanout_check passed a bad input"; exit 1; fi
+	@if CHECK_DEF=$(BAD_CASES)/vt_heavy.def openroad -no_init -exit checks/vt_share.tcl; \
+	    then echo "vt_share passed a bad input"; exit 1; fi
+	@echo "check-bad-inputs: every check failed its bad input"
+
+# ==============================================================================
+# Final layout and GDS
+# ==============================================================================
+
+FINAL_DIR    := $(BUILD)/final
+FINAL_DEF    := $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_GDS    := $(FINAL_DIR)/$(DESIGN_TOP).gds
+CELL_GDS     := $(foreach vt,$(CELL_VT),$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_*.gds))
+KLAYOUT      := klayout
+
+$(eval $(call stamp_rule,gds,$(call stage_db,final) flow/gds.py,$(CELL_GDS) $(MACROS) $(shell $(KLAYOUT) -v)))
+
+# The macros have no layout in the kit and stay empty cells.
+$(FINAL_GDS): $(STAMPS)/gds
+	@echo "gds: $(FINAL_DIR)/gds.log"
+	@INPUT=$(FINAL_DEF) OUTPUT=$@ CELL_GDS="$(CELL_GDS)" MACROS="$(MACROS)" \
+	    $(KLAYOUT) -b -r flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+final: $(FINAL_GDS)
+
+# ==============================================================================
 # Hand-off views
 # ==============================================================================
 
 VIEWS_DIR    := $(BUILD)/views
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+                $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN_TOP).%.sdc) \
+                $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP).%.lib)
 
-$(eval $(call stamp_rule,views,$(call stage_db,final) flow/views.tcl $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT),$(PNR) $(PNR_OPTS)))
+$(eval $(call stamp_rule,views,$(call stage_db,final) flow/views.tcl $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT),$(PNR) $(PNR_OPTS) $(shell $(PNR) --version)))
 
-$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(STAMPS)/views
-	@mkdir -p $(@D)
-	INPUT=$(call stage_db,final) OUTPUT=$@ STAGE_DIR=$(@D) \
-	    $(PNR) $(PNR_OPTS) -log $(@D)/views.log flow/views.tcl
+# Every view is written in a session of its own.
+# $(call view_run,VIEW)
+define view_run
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views $(1): $(VIEWS_DIR)/$(1).log"
+	VIEW=$(1) INPUT=$(call stage_db,final) STAGE_DIR=$(VIEWS_DIR) \
+	    $(PNR) $(PNR_OPTS) -log $(VIEWS_DIR)/$(1).log flow/views.tcl
+endef
 
-views: $(VIEWS_DIR)/$(DESIGN_TOP).gds
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(STAMPS)/views
+	$(call view_run,abstract)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: $(STAMPS)/views
+	$(call view_run,$*)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).%.lib: $(STAMPS)/views
+	$(call view_run,$*)
+
+views: $(VIEW_FILES)
+
+# ==============================================================================
+# Pictures
+# ==============================================================================
+
+# OpenROAD draws the layout from its DEF, and KLayout then reduces the
+# picture to a palette, which takes a routed layout to about a sixth.
+# $(call picture_run,DEF,PNG)
+define picture_run
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+	    openroad -no_init -exit flow/picture.tcl
+	PICTURE_PNG=$(2) $(KLAYOUT) -b -r flow/palette.py
+endef
+
+picture: $(call stage_db,place)
+	$(call picture_run,$(PLACED_DEF),$(BUILD)/place/$(DESIGN_TOP).png)
+
+picture-routed: $(call stage_db,route)
+	$(call picture_run,$(ROUTED_DEF),$(BUILD)/route/$(DESIGN_TOP).png)
+
+.PHONY: check-placed check-routed check-bad-inputs picture picture-routed
 
 # ==============================================================================
 # Sign-off
 # ==============================================================================
 
-signoff: views
+signoff: final views
 	signoff run signoff/$(DESIGN_TOP).toml
 
 # ==============================================================================
@@ -221,3 +318,99 @@ clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQ_DIR) $(STAGES:%=$(BUILD)/%) $(VIEWS_DIR) $(BENCH_DIR)
 
 .PHONY: synth lint eqcheck $(STAGES) views signoff model-test bench versions clean FORCE
+
+# ==============================================================================
+# Scan shift and reset simulations
+# ==============================================================================
+
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS    := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+GATE_CELLS     := $(BUILD)/gates/kit_cells.v
+MACRO_MODELS   := tb/qkv_sram_log_pkg.sv $(MACROS:%=tb/models/%.sv)
+
+SCAN_DIR       := $(BUILD)/scan
+SCAN_CHAINS    := 8
+SCAN_REPORT    := $(BUILD)/place/scan_chains.rpt
+SCAN_BENCH     := tests/scan/scan_shift_tb.sv
+RESET_DIR      := $(BUILD)/reset
+RESET_BENCH    := tests/reset/reset_x_tb.sv
+
+# $(call sim_check,LOG,WORD,COMMAND): COMMAND exits 0 and LOG has WORD PASS, no WORD FAIL
+sim_check = { $(3); } > $(1) 2>&1 && grep -q '^$(2) PASS' $(1) && ! grep -q '$(2) FAIL' $(1) \
+                || { tail -20 $(1); echo "$(1): failed"; exit 1; }; grep '^$(2) PASS' $(1)
+
+# $(call expect_failure,LOG,TEXT,COMMAND): COMMAND fails and LOG has TEXT
+expect_failure = if { $(3); } > $(1) 2>&1; then tail -5 $(1); echo "$(1): passed a bad input"; exit 1; fi; \
+                 grep -q '$(2)' $(1) || { tail -20 $(1); echo "$(1): failed without '$(2)'"; exit 1; }; \
+                 echo "$(1): failed as expected"
+
+# The kit models RVT cells only, so the netlists' L and SL cells are wrappers.
+$(GATE_CELLS): checks/cell_models.py $(CELL_MODELS)
+	@mkdir -p $(@D)
+	python3 checks/cell_models.py --models $(CELL_MODEL_DIR) --output $@
+
+# The chains are simulated in the hand-off netlist of the final stage.
+SCAN_NETLIST   := $(BUILD)/final/$(DESIGN_TOP).v
+
+$(SCAN_NETLIST): $(call stage_db,final)
+	@test -f $@ || { echo "$@: the final stage wrote no netlist"; exit 1; }
+
+scan_trace = python3 checks/scan_shift.py --models $(CELL_MODEL_DIR) --chains $(SCAN_CHAINS) \
+                 --report $(SCAN_REPORT) --netlist $(1) --plusargs $(2)
+scan_sim   = $(call sim_gates,scan_shift_tb,$(CELL_MODELS) $(GATE_CELLS),$(MACRO_MODELS) $(1) $(SCAN_BENCH),$$(cat $(2)))
+
+scan-sim: $(SCAN_NETLIST) $(GATE_CELLS)
+	@mkdir -p $(SCAN_DIR)
+	$(call scan_trace,$(SCAN_NETLIST),$(SCAN_DIR)/chains.args)
+	@echo "scan-sim: $(SCAN_DIR)/scan_shift.log"
+	@$(call sim_check,$(SCAN_DIR)/scan_shift.log,SCAN,$(call scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)/chains.args))
+
+reset-x-sim: $(SYNTH_NETLIST) $(GATE_CELLS)
+	@mkdir -p $(RESET_DIR)
+	@echo "reset-x-sim: $(RESET_DIR)/rtl.log"
+	@$(call sim_check,$(RESET_DIR)/rtl.log,RESET-X,$(call sim_rtl,reset_x_tb,$(BENCH_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(RESET_BENCH)))
+	@echo "reset-x-sim: $(RESET_DIR)/synth.log"
+	@$(call sim_check,$(RESET_DIR)/synth.log,RESET-X,$(call sim_gates,reset_x_tb,$(CELL_MODELS) $(GATE_CELLS),$(MACRO_MODELS) $(SYNTH_NETLIST) $(RESET_BENCH)))
+
+# Each check is seen to fail: on a missing netlist, on a chain cut in its
+# middle, on a chain that traces but holds one flop out of shift, and on a
+# control output left floating.
+FAULT_DIR      := $(BUILD)/faults
+
+scan-sim-faults: $(SCAN_NETLIST) $(GATE_CELLS)
+	@mkdir -p $(FAULT_DIR)
+	@$(call expect_failure,$(FAULT_DIR)/scan_missing.log,FAIL missing, \
+	    $(call scan_trace,$(FAULT_DIR)/missing.v,$(FAULT_DIR)/missing.args))
+	python3 checks/netlist_break.py --fault scan-in --chain 3 --models $(CELL_MODEL_DIR) \
+	    --netlist $(SCAN_NETLIST) --output $(FAULT_DIR)/scan_in.v
+	@$(call expect_failure,$(FAULT_DIR)/scan_in.log,chain 3 after .* reaches nothing, \
+	    $(call scan_trace,$(FAULT_DIR)/scan_in.v,$(FAULT_DIR)/scan_in.args))
+	python3 checks/netlist_break.py --fault scan-enable --chain 3 --models $(CELL_MODEL_DIR) \
+	    --netlist $(SCAN_NETLIST) --output $(FAULT_DIR)/scan_enable.v
+	$(call scan_trace,$(FAULT_DIR)/scan_enable.v,$(FAULT_DIR)/scan_enable.args)
+	@$(call expect_failure,$(FAULT_DIR)/scan_enable.log,SCAN FAIL chain 3 , \
+	    $(call scan_sim,$(FAULT_DIR)/scan_enable.v,$(FAULT_DIR)/scan_enable.args))
+
+reset-x-sim-faults: $(SYNTH_NETLIST) $(GATE_CELLS)
+	python3 checks/netlist_break.py --fault float-port --port s_axil_bvalid \
+	    --netlist $(SYNTH_NETLIST) --output $(FAULT_DIR)/float_port.v
+	@$(call expect_failure,$(FAULT_DIR)/float_port.log,RESET-X FAIL after both resets .* s_axil_bvalid, \
+	    $(call sim_gates,reset_x_tb,$(CELL_MODELS) $(GATE_CELLS),$(MACRO_MODELS) $(FAULT_DIR)/float_port.v $(RESET_BENCH)))
+
+clean: clean-sim-checks
+
+clean-sim-checks:
+	rm -rf $(SCAN_DIR) $(RESET_DIR) $(FAULT_DIR) $(GATE_CELLS)
+
+.PHONY: scan-sim reset-x-sim scan-sim-faults reset-x-sim-faults clean-sim-checks
+
+# ==============================================================================
+# Integration
+# ==============================================================================
+
+# The test command of the README: model, function, layout through detailed
+# routing, early sign-off, own checks and equivalence.
+test:
+	THREADS=$(THREADS) checks/ci_steps.sh
+
+.PHONY: test

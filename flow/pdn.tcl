@@ -45,7 +45,10 @@ strap M9 $m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $upper_cut_pitch
+# The kit's wide power via bars stand 34 nm apart in V6, under the 45 nm rule,
+# and leave M7 pads wider than M7 allows, so the stack uses plain cuts.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $upper_cut_pitch \
+    -dont_use_vias {.*widePWR.*} -max_columns 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 #------------------------------------------------------------------------------

@@ -45,5 +45,51 @@ report_tns -min -digits 1 >> $report_file
 report_checks -path_delay max -group_path_count 10 -format end >> $report_file
 report_design_area >> $report_file
 
+#------------------------------------------------------------------------------
+# Gate figures
+#------------------------------------------------------------------------------
+
+# checks/flow_gate.py holds each figure to zero misses unless it is pending.
+set violations 0
+set drc_report [open [file join $stage_dir drc.rpt]]
+foreach line [split [read $drc_report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+}
+close $drc_report
+
+set unrouted 0
+set unplaced 0
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getSigType] eq "SIGNAL" && $pins > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+set placement_errors [catch {check_placement -verbose} placement_message]
+set floating_supply 0
+foreach supply {VDD VSS} {
+    incr floating_supply [catch {check_power_grid -net $supply} grid_message]
+}
+
+set gate [open [file join $stage_dir gate.rpt] w]
+puts $gate "setup_wns_ps       [format %.1f [sta::worst_slack -max]]"
+puts $gate "setup_tns_ps       [format %.1f [sta::total_negative_slack -max]]"
+puts $gate "hold_wns_ps        [format %.1f [sta::worst_slack -min]]"
+puts $gate "hold_tns_ps        [format %.1f [sta::total_negative_slack -min]]"
+puts $gate "router_violations  $violations"
+puts $gate "unrouted_nets      $unrouted"
+puts $gate "unplaced_instances $unplaced"
+puts $gate "placement_errors   $placement_errors"
+puts $gate "floating_supply    $floating_supply"
+close $gate
+
 save_design
 elapsed "done"

@@ -13,8 +13,8 @@ related_clocks = [["clk", "cfg_clk"]]
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/synth/poteau_qkv.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+def   = "build/final/poteau_qkv.def"
+gds   = "build/final/poteau_qkv.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
