@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci_steps.sh
+# Integration steps of the block, with a pass count
+# =============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=()
+
+# Each step runs to the end and its log is kept; a failure does not stop the
+# steps that do not depend on it.
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        printf 'PASS  %-24s %5d s\n' "$name" $((SECONDS - start))
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        printf 'FAIL  %-24s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log_dir/$name.log"
+        tail -15 "$log_dir/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# A check that must fail on its bad input
+expect_failure() {
+    ! "$@"
+}
+
+# Model
+step model-unit          make model-test
+step model-cases         python3 tests/cases/generate.py --check
+
+# Function: lock, design, testbench and mutants
+step function            signoff run signoff/poteau_qkv.toml --only lock,design,bench,coverage,mutants \
+                             --out build/signoff/ci-function -j "$threads"
+
+# Layout at full size, through detailed routing
+step layout              make final THREADS="$threads"
+step layout-gate         python3 checks/flow_gate.py build/route/gate.rpt \
+                             --require setup_wns_ps hold_wns_ps router_violations unrouted_nets \
+                                       unplaced_instances placement_errors floating_supply
+step layout-gate-fails   expect_failure python3 checks/flow_gate.py tests/cases/gate/negative_slack.rpt \
+                             --pending /dev/null
+step early               signoff run signoff/poteau_qkv.toml --early build/place/poteau_qkv.def \
+                             --out build/signoff/ci-early -j "$threads"
+step layout-checks       make check-placed check-routed
+step layout-checks-fail  make check-bad-inputs
+
+# Equivalence of the final netlist with the RTL
+step equivalence         make eqcheck NETLIST=build/final/poteau_qkv.v THREADS="$threads"
+
+# Scan and reset simulations
+step scan-shift          make scan-sim
+step scan-shift-fails    make scan-sim-faults
+step reset-known         make reset-x-sim
+step reset-known-fails   make reset-x-sim-faults
+
+echo
+if ((failed > 0)); then
+    echo "failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
