@@ -81,16 +81,16 @@ so the accumulator never wraps.
 3.2 Requantizer
 ---------------
 
-Each lane has a scale of 21 bits: an unsigned 16-bit multiplier ``m`` (bits
-15:0) and a 5-bit shift ``s`` (bits 20:16). The requantizer forms the 44-bit
-signed product ``p = sum * m`` and shifts it right arithmetically by ``s``
-with round to odd: the shifted value is taken toward minus infinity and its
-least significant bit is ORed with the OR of the dropped bits. The result is
-saturated to 18 bits signed, ``[-131072, 131071]``, and carries 4 fraction
-bits. Round to odd with 4 spare bits makes the later round half to even
-exact, so a pass-through row equals one rounding of ``sum * m / 2^(s+4)``.
-For example a sum of 81 with ``m = 1`` and ``s = 1`` gives 41 (40.5 rounded
-to odd), and the final value is 3.
+Each lane has a 21-bit scale made of an unsigned 16-bit multiplier ``m``
+(bits 15:0) and a 5-bit shift ``s`` (bits 20:16). The requantizer forms the
+44-bit signed product ``p = sum * m`` and shifts it right arithmetically by
+``s`` with round to odd. The shifted value is taken toward minus infinity,
+and its least significant bit is ORed with the OR of the dropped bits. The
+result is saturated to 18 bits signed, ``[-131072, 131071]``, and carries 4
+fraction bits. Round to odd with 4 spare bits makes the later round half to
+even exact, so a pass-through row equals one rounding of
+``sum * m / 2^(s+4)``. For example a sum of 81 with ``m = 1`` and ``s = 1``
+gives 41 (40.5 rounded to odd), and the final value is 3.
 
 3.3 Rotator
 -----------
@@ -98,7 +98,8 @@ to odd), and the final value is 3.
 Lanes ``2p`` and ``2p+1`` of a lane group hold dimensions ``i`` and ``i+64``
 of one head, with ``i = i0 + p`` where ``i0`` is the group's first frequency
 index. Their requantized values ``x`` and ``y`` are rotated by the cosine
-``c`` and sine ``s`` of frequency ``i`` (signed 21 bits, 19 fraction bits):
+``c`` and sine ``s`` of frequency ``i`` (signed 21 bits, 19 fraction bits)
+into two outputs:
 
 * first output ``a = x*c - y*s``
 * second output ``b = y*c + x*s``
@@ -118,7 +119,7 @@ After the drain of a pass that carries the advance flag, every entry ``i``
 * ``c' = rne19(c*sc - s*ss)``
 * ``s' = rne19(s*sc + c*ss)``
 
-where ``rne19`` rounds half to even by 19 bits and the result is saturated
+Here ``rne19`` rounds half to even by 19 bits, and the result is saturated
 to 21 bits signed. The products are formed on the rotator's two 21 x 21
 multipliers. Software seeds the state and step tables at the start of a
 sequence and every 1,024 positions.
@@ -148,6 +149,21 @@ Descriptor of group g  ``21*LANES+16g+15 : 21*LANES+16g``   See the descriptor t
 Flags                  ``F+8 : F``, ``F = 21*LANES+16*G``   See the flag table
 =====================  ===================================  ==================================
 
+The header needs 21 bits a lane, 16 bits a lane group and 9 flag bits, and
+``H`` is the smallest number of 512-bit beats that holds them. The budget at
+each lane count is given below.
+
+==============  ========  ========  ========
+Bits            32 lanes  48 lanes  64 lanes
+==============  ========  ========  ========
+Scales          672       1,008     1,344
+Descriptors     32        48        64
+Flags           9         9         9
+Total           713       1,065     1,417
+Beats ``H``     2         3         3
+Unused          311       471       119
+==============  ========  ========  ========
+
 The descriptor of a lane group has the fields below.
 
 =========  ======  ===========================================================
@@ -155,7 +171,7 @@ Bits       Field   Meaning
 =========  ======  ===========================================================
 1:0        kind    0 query, 1 key, 2 value, 3 value
 5:2        head    Query head 0 to 15, or key-value head 0 to 3
-11:6       i0      First frequency index; pair ``p`` uses ``(i0 + p) mod 64``
+11:6       i0      First frequency index, pair ``p`` uses ``(i0 + p) mod 64``
 15:12      ---     Ignored
 =========  ======  ===========================================================
 
@@ -198,10 +214,13 @@ byte address is
 ``addr = (PAGE[pos[11:4]] << 12) + (layer << LAYER_SHIFT) + (pos[3:0] << 10)
 + 512*(kind != 0 and kind != 1) + 128*head + 8*floor(i0/8) + 64*(word B)``
 
-truncated to 40 bits, where ``PAGE`` is the page table (entries of 28 bits,
-bits 27:0 of each word), ``pos`` is the position that the pass carries and
-``LAYER_SHIFT`` is a configuration field (default 14). Writes are issued in
-the order written to staging. Up to 16 writes may be outstanding.
+truncated to 40 bits. ``PAGE`` is the page table (entries of 28 bits, bits
+27:0 of each word), ``pos`` is the position that the pass carries and
+``LAYER_SHIFT`` is a configuration field (default 14). Position bits 15:12 do
+not reach the address. The page entry is read once for each position, layer
+and ``KV_ATTR`` copy within a layer, as the Poteau-QKV Interface describes in
+section 5. Writes are issued in the order written to
+staging. Up to 16 writes may be outstanding.
 
 4.6 Activation stream
 ---------------------
@@ -235,83 +254,216 @@ Edge  Register loaded
 5.2 Drain stage table
 ---------------------
 
-The drain selects pair ``p`` of group ``g`` at edge ``6 + 16g + 2p`` after the
-pass boundary (the acceptance of the pass's last beat). The table below gives
-the stage of every operation relative to the edge ``t`` at which the pair
-sequencer selects a pair.
+The table below gives the stage of every operation relative to the edge
+``t`` at which the pair sequencer selects a pair. Each pair takes two
+selection slots, ``t`` for ``x`` and ``t+1`` for ``y``.
 
 ======  ===================================================================
 Edge    Operation
 ======  ===================================================================
-t       Pair sequencer register holds (g, p); scale read for x issued
-t+1     Group gather register (8-to-1); scale read for y issued
-t+2     Drain gather register (4-to-1); scale of x registered
-t+3     Requantizer stage 1 of x; scale of y registered
-t+4     Requantizer stage 2 of x; stage 1 of y; cosine and sine read issued
-t+5     Rounding and saturation of x; stage 2 of y; cosine and sine read data
-t+6     Rounding and saturation of y; cosine and sine registered
+t       Pair sequencer register holds (g, p), scale read for x issued
+t+1     Group gather register (8-to-1), scale read for y issued
+t+2     Drain gather register (4-to-1), scale of x registered
+t+3     Requantizer stage 1 of x, scale of y registered
+t+4     Requantizer stage 2 of x, stage 1 of y, cosine and sine read issued
+t+5     Rounding and saturation of x, stage 2 of y, cosine and sine read data
+t+6     Rounding and saturation of y, cosine and sine registered
 t+7     Rotator stage 1 of a
-t+8     Rotator stage 2 of a; stage 1 of b
-t+9     Rounding of a into byte p of word A; stage 2 of b
-t+10    Rounding of b into byte p of word B; word A written (p = 7)
+t+8     Rotator stage 2 of a, stage 1 of b
+t+9     Rounding of a into byte p of word A, stage 2 of b
+t+10    Rounding of b into byte p of word B, word A written (p = 7)
 t+11    Word B written (p = 7)
 ======  ===================================================================
 
 The cosine and sine are read one edge ahead of need and registered before
 the rotator, so that the macro's clock-to-output time does not feed a
-multiplier. A word is written to its SRAM at the edge given, so word A of a group is
-written 10 edges and word B 11 edges after the group's last pair is selected.
-This meets the specification's limit of 11 with no spare stage. Counted from
-the pass boundary, word A of group ``g`` is written at edge ``30 + 16g`` and
-word B at ``31 + 16g``.
+multiplier. Word A of a group is written 10 edges and word B 11 edges after
+the group's last pair is selected. This meets the specification's limit of
+11 with no spare stage.
 
-5.3 Counts after a pass boundary
---------------------------------
+5.3 Drain schedule of a pass
+----------------------------
 
-The interface document gives the fixed counts from a pass boundary to the
-first query word on ``qry_data`` and to the first KV ``awvalid``, measured on
-the RTL with the receivers ready.
+The pass boundary is the edge that accepts the pass's last beat (edge 0).
+Because the last beat of every pass takes the flow path of the intake
+(section 6), every event of the drain stands at a fixed edge after it. The
+schedule is given below, with the values at 64 lanes in the last column.
 
-6 Layer start and stalls
-========================
+===============================================  ======================  ========
+Event                                            Edge                    64 lanes
+===============================================  ======================  ========
+Drain takes the pass                             2                       2
+Position increments (advance flag)               2                       2
+State and step tables held for the advance       2                       2
+Last column frozen into the shadows              5                       5
+Pair ``p`` of group ``g`` selected               ``6 + 16g + 2p``        6 to 68
+Word A of group ``g`` written                    ``30 + 16g``            30 to 78
+Word B of group ``g`` written                    ``31 + 16g``            31 to 79
+``layer_done`` (last pass of a layer)            ``31 + 16(G-1)``        79
+Advance slots, two for each of 64 entries        ``6 + 16G`` to          70 to 197
+                                                 ``133 + 16G``
+State reads of the advance (odd edges)           ``11 + 16G`` to         75 to 201
+                                                 ``137 + 16G``
+State writes of the advance (even edges)         ``18 + 16G`` to         82 to 208
+                                                 ``144 + 16G``
+===============================================  ======================  ========
+
+The advance follows the pass's last pair on the same pipeline, so it takes
+128 slots plus the 10 stages to the state write, 138 cycles in all. It reads
+and writes each state macro on alternate edges. The next pass boundary comes
+at least ``H`` + 2,048 edges after this one (2,050 at 32 lanes), and that
+pass first reads the state 11 edges after its own boundary. The advance
+therefore ends more than 1,800 edges before the table is next read. The next
+pass takes its copy of the position at its first column, which is after
+edge 2, so it carries the advanced position. The first query word and the
+first KV write follow each pass at counts given in the Poteau-QKV Interface,
+section 3.
+
+6 Weight intake and layer start
+===============================
 
 The lanes stall only at a layer's first column. The first column of layer
 ``k`` waits until all of the following hold:
 
-* activation half ``k mod 2`` holds vector ``k``
+* activation half ``k mod 2`` holds vector ``k`` and its first word has been
+  fetched
 * every query word of layer ``k-2`` has been accepted on the query stream
 * every KV write of layer ``k-2`` has its write response
 * the ``RUN`` bit of ``CONTROL`` is set
 
 The header beats of the layer's first pass are captured before the lanes
-wait, because the wait is at column 0. While the lanes wait, accepted column
-beats fill the skid FIFO (64 entries). ``wgt_ready`` is registered and falls
-while at least four entries are free, so the FIFO holds at most 62 beats, and
-at most ``H + 62`` beats are accepted while the lanes wait. The FIFO never writes and reads in the
-same cycle. Once the layer starts, it is drained with ``wgt_ready`` low and
-the port register empty, and the flow state resumes when it is empty. The last
-beat of every pass therefore takes the flow path, and every count after a pass
-boundary is fixed. The core copies ``KV_ATTR`` at each layer's first column
-and uses only that copy until the layer's last write-back.
+wait, because the wait is at column 0. The intake keeps weight beats flowing
+through four states, listed below.
+
+=======  =============  ================================================  =============================
+State    ``wgt_ready``  Accepted beats go to                              Left when
+=======  =============  ================================================  =============================
+Flow     High           Distribution root, from the port register         A layer's first column
+                                                                          arrives before its start
+                                                                          conditions hold
+Fill     High, then     Skid FIFO                                         The start conditions hold
+         low near full
+Stop     Low            Skid FIFO (the beat still in the port register)   The port register is empty
+Drain    Low            Distribution root, from the FIFO, one a cycle     The FIFO is empty
+=======  =============  ================================================  =============================
+
+Each FIFO macro has one port, so the FIFO never writes and reads in the same
+cycle. ``wgt_ready`` is registered, and up to two beats can still arrive
+after the decision to lower it. It falls once the FIFO entries plus the beats
+in flight reach 62, so the FIFO holds at most 62 of its 64 entries. The FIFO
+fills only while the lanes wait at a layer start and drains before the pass's
+last beat arrives. The last beat of every pass therefore takes the flow path,
+and every count after a pass boundary is fixed. The core copies ``KV_ATTR``
+at each layer's first column and uses only that copy until the layer's last
+write-back.
+
+A header beat fills one capture register, and the scales are then written
+into the scale bank of the pass, one lane a cycle. Pass ``n`` after a core
+reset uses bank ``n mod 2``, so a header never writes the bank that the
+drain of the previous pass reads.
 
 7 Position
 ==========
 
 The position is a 16-bit counter in the core. Writing ``POSITION`` seeds it.
-It increments at the boundary of a pass that carries the advance flag, before
-the next pass takes its copy, and each pass carries the value that it had at
-the pass's first column. The cosine-sine table advance runs after that pass's
-drain and takes about 140 cycles. The next drain is at least 2,050 cycles
-later.
+It increments at edge 2 after the boundary of a pass that carries the advance
+flag, and each pass carries the value that it held at the pass's first
+column. Bits 11:4 select the page table entry and bits 3:0 the token slot in
+the page. The cosine-sine table advance follows that pass's drain on the
+schedule of section 5.3.
 
-8 Clocks, resets and modes
-==========================
+8 Memories
+==========
 
-``clk`` has a period of 709 ps and ``cfg_clk`` 1,418 ps. Both come from one
-source with aligned rising edges, and every path between them is timed as a
-synchronous path. Commands and status that cross between them use toggle
-handshakes, because a one-cycle ``clk`` pulse can fall between two
-``cfg_clk`` edges. Both ends of every handshake are cleared by either reset.
+The block contains 15 single-port kit macros. A read returns its data in the
+cycle after the read. Their use and the outcome where two users meet on one
+port are listed below.
+
+===================  =====  ===========================  ====================================  ==========================================
+Macro                Count  Use                          Access pattern                        Who wins the port
+===================  =====  ===========================  ====================================  ==========================================
+``fakeram7_64x256``  2      Skid FIFO, beat bits 255:0   Written while the lanes wait at a     Never meet (intake state)
+                            and 511:256                  layer start, read while draining
+``fakeram_256x64``   2      Activation ping-pong         Loader writes two words a beat into   Never meet (a half is loaded only while
+                                                         its half, sequencer reads one word    it is not being read)
+                                                         every 8 columns
+``fakeram_256x64``   2      Query ping-pong              Drain writes, stream reader reads     Drain write, the read waits
+``fakeram7_128x64``  2      KV staging ping-pong         Drain writes, write-back reads        Drain write, the read waits
+``fakeram7_64x21``   2      Scale banks                  Header writes one bank, drain reads   Never meet (banks alternate by pass)
+                                                         the other
+``fakeram7_64x21``   2      Cosine and sine state        Drain reads, advance reads and        Datapath (configuration waits for a free
+                                                         writes, configuration accesses        cycle and for the end of an advance)
+``fakeram7_64x21``   2      Step cosine and sine         Advance reads, configuration          Datapath (configuration waits for a free
+                                                         accesses                              cycle and for the end of an advance)
+``fakeram7_256x32``  1      Page table                   One lookup for each KV address key,   Lookup (configuration waits one cycle)
+                                                         configuration accesses
+===================  =====  ===========================  ====================================  ==========================================
+
+The sizes below are those of the kit LEF, and the powers are the
+specification's assumption for IR analysis (1.5 mW for each 256x64 or 64x256
+macro and 0.5 mW for each smaller one).
+
+===================  ===============  ==========  ==========
+Macro                Size (um)        Area (um2)  IR power
+===================  ===============  ==========  ==========
+``fakeram7_64x256``  33.250 x 46.800  1,556.1     1.5 mW
+``fakeram_256x64``   16.720 x 42.000  702.2       1.5 mW
+``fakeram7_128x64``  16.720 x 21.600  361.2       0.5 mW
+``fakeram7_64x21``   5.510 x 11.200   61.7        0.5 mW
+``fakeram7_256x32``  8.360 x 42.000   351.1       0.5 mW
+===================  ===============  ==========  ==========
+
+The 15 macros cover 7,365 um2 and draw 13.5 mW for IR analysis (six at
+1.5 mW and nine at 0.5 mW). Every macro has only a typical Liberty view.
+Their timing is therefore an estimate, and the constraints derate it by 10%
+in both directions, twice the 5% OCV of the standard cells. Every figure that
+rests on these views is an estimate.
+
+9 Clocks
+========
+
+The two clocks are listed below. Both come from one source and their rising
+edges are aligned, so every rising edge of ``cfg_clk`` falls on a rising edge
+of ``clk``.
+
+===========  =========  ===================================================
+Clock        Period     Domain
+===========  =========  ===================================================
+``clk``      709 ps     Everything but the configuration slave
+``cfg_clk``  1,418 ps   AXI4-Lite slave, registers, status and ``irq``
+===========  =========  ===================================================
+
+Every path between the clocks is timed as a synchronous path, and there are
+no synchronizers, clock groups or asynchronous inputs. The signals that cross
+are listed below.
+
+============================================  ==============  ============================================
+Signal                                        Direction       Form
+============================================  ==============  ============================================
+Table, page and position access request       ``cfg_clk`` to  Toggle, fields held until the acknowledge
+                                              ``clk``
+Access acknowledge and read data              ``clk`` to      Toggle, data held until the next access
+                                              ``cfg_clk``
+``FRAME_ERR`` and ``AXI_ERR`` events          ``clk`` to      Toggle, each value held at least 2 ``clk``
+                                              ``cfg_clk``     cycles
+``RUN`` and ``KV_ATTR``                       ``cfg_clk`` to  Level, sampled at a layer's first column
+                                              ``clk``
+``STATE_VALID`` and the core reset            ``clk`` to      Level
+                                              ``cfg_clk``
+Configuration reset                           ``cfg_clk`` to  Level
+                                              ``clk``
+============================================  ==============  ============================================
+
+Commands and events use toggles because a one-cycle ``clk`` pulse can fall
+between two ``cfg_clk`` edges, and a one-cycle ``cfg_clk`` pulse lasts two
+``clk`` cycles and would be taken twice. Two events inside one ``cfg_clk``
+period would cancel, so the KV writer holds its error toggle for two ``clk``
+cycles and raises a later error two cycles after the first. Both ends of
+every handshake are cleared by either reset, which is possible because the
+clocks are synchronous.
+
+10 Resets
+=========
 
 ``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low and
 synchronous, asserted for at least 4 ``clk`` and 2 ``cfg_clk`` cycles. Each is
@@ -319,23 +471,265 @@ registered once at its port and its domain resets from that copy. The
 handshake output registers (``wgt_ready``, ``act_ready``, ``qry_valid``,
 ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``, ``s_axil_awready``,
 ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid``)
-take the raw reset in their next state.
+also take the port value, so they are low from the first edge that samples
+the reset. A transfer that completes on that edge is dropped with the rest of
+the pending work. What each reset does on its own is given below.
 
-A core reset alone clears the core's state and pending work, clears the
-position and ``STATE_VALID``, and keeps the SRAM contents and the
-configuration registers. The system restarts both stream sources, the query
-receiver and its side of ``m_axi`` with it. The first weight beat after a core
-reset is the first header beat of a layer's first pass, and the first
-activation beat starts vector 0. While a core reset is asserted, and for an
-access in flight when it asserts, configuration accesses to core resources
-complete with SLVERR.
+=================  ==================================================  ==============================================
+Reset alone        Clears                                              Keeps
+=================  ==================================================  ==============================================
+Core               Pass, layer and stream state, skid FIFO and half    Contents of all 15 macros (state, step and
+                   flags, position and ``STATE_VALID``, pending        page tables included), configuration
+                   table accesses, page lookups, outstanding write     registers, ``STATUS`` error bits, ``irq``
+                   count, the core end of every handshake
+Configuration      ``RUN``, ``IRQ_ENABLE``, ``KV_ATTR`` (to its reset  The core datapath and the layer in progress,
+                   value), ``STATUS`` error bits, ``irq``, the slave   the layer's own ``KV_ATTR`` copy, the
+                   state, both ends of every handshake                 position, the contents of all macros
+=================  ==================================================  ==============================================
 
-A configuration reset alone returns the registers to their reset values,
-clears ``RUN`` and holds the slave's handshake outputs low. The core finishes
-the layer in progress on its copy, and the next layer waits for ``RUN``.
+The system resets both stream sources, the query receiver and its side of
+``m_axi`` with ``rst_n``. The first weight beat after a core reset is the
+first header beat of a layer's first pass, and the first activation beat
+starts vector 0. Because a core reset can cut a position advance short,
+software writes ``POSITION`` and seeds the cosine-sine state after every
+core reset. A ``POSITION`` write sets ``STATE_VALID`` again.
 
-In mode ``func`` both clocks run at their periods and ``scan_en`` is 0. In
-mode ``shift`` both run at 10 ns and ``scan_en`` is 1. Every flip-flop is a
-scan flop, on 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced
-within 5%, with a lockup latch where a chain passes between the clock trees.
-Each ICG has its test enable on ``scan_en``.
+While the registered core reset is high, configuration accesses to core
+resources (``POSITION``, the state and step tables and ``PAGE``) complete
+with SLVERR and read data 0, and a write is not applied. An access to a core
+resource already in flight when the core reset asserts also completes with
+SLVERR. The local registers answer normally during a core reset, and
+``STATUS.CORE_RESET`` reads 1. An address outside the register map answers
+SLVERR at any time.
+
+A configuration reset alone holds the slave's handshake outputs low and
+drops an access in flight without a response. A table, page or position
+access that had already reached the core is either applied whole or not at
+all. The core finishes the layer in progress on its copy, and the next layer
+waits for ``RUN``.
+
+11 Modes and scan
+=================
+
+The block has the two modes listed below.
+
+=========  ================================  ===========  ============================
+Mode       Clocks                            ``scan_en``  Port budgets
+=========  ================================  ===========  ============================
+``func``   ``clk`` 709 ps, ``cfg_clk``       0            Section 15
+           1,418 ps
+``shift``  Both 10 ns (100 MHz) from the     1            5 ns on every port
+           tester, rising edges aligned
+=========  ================================  ===========  ============================
+
+Every flip-flop is a scan flop. Synthesis maps to plain flip-flops, and
+layout replaces each by its scan twin once the outline stands and stitches
+the chains after the first placement. The scan ports ``scan_en``,
+``scan_in[7:0]`` and ``scan_out[7:0]`` are declared in the RTL, which uses
+``scan_en`` only as the test enable of every ICG and ties ``scan_out`` low
+until layout connects it. The chains follow the rules below.
+
+* There are 8 chains, from ``scan_in[c]`` to ``scan_out[c]``, each ending in
+  its own output buffer. Their lengths differ by at most one flop, so they are
+  balanced well within 5%.
+* Chains are ordered by placement. The ``cfg_clk`` flops come first, then the
+  ``clk`` flops, each domain in a serpentine over horizontal strips 8.64 um
+  high from the north edge, so a chain changes clock at most once.
+* The kit's scan flops have only a QN output and no reset, so each flop's
+  ``SI`` is driven from the previous flop's ``QN`` and the chains invert.
+  Resets are synchronous for the same reason.
+* Where a chain passes from one clock tree to the other, a lockup latch
+  (``DLLx1_ASAP7_75t_L``) on the earlier flop's clock holds the bit for half
+  a cycle.
+* Each ICG has its test enable on ``scan_en``, so every clock gate is open
+  during shift.
+
+12 Sizing
+=========
+
+``LANES`` = 64 was chosen from the first synthesis of the full design at 64
+lanes. Its area report gives the figures below.
+
+=================  ========  ===========
+Class              Cells     Area (um2)
+=================  ========  ===========
+Logic              42,616
+Registers          12,978
+Clock gates        9
+Macros             15        7,157
+Standard cells               8,285
+Total              55,618
+=================  ========  ===========
+
+The macro area here is that of the Liberty views, and the floorplan uses the
+7,365 um2 of the LEF footprints. The specification estimates about 80,000
+placed cells, and scan flops, hold buffers and repair buffers are added after
+synthesis. 64 lanes is the nearest of the accepted lane counts to that
+estimate, and a lower lane count would only move further away. The 9 clock
+gates are the 4 shadow gates, 3 header capture gates, the drain datapath gate
+and the configuration register gate.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The outline is an L in a bounding box of width W and height H = W / 1.6. The
+DMA engine's notch takes the northeast corner, 0.40 W wide and 0.45 H high.
+The core is inset from the die by a margin m = 1.08 um (four rows and twenty
+sites). With a notch of a W by b H, the core area of the L is
+
+``A = (1 - a*b) / 1.6 * W^2 - 2*m*(1 + 1/1.6)*W + 4*m^2``
+
+The floorplan stage sets A to the cell and macro area over the starting
+utilization of 63%, solves for W, and snaps the core corners to sites and
+rows. Flip-flops are counted at the size of their scan twins, so the outline
+holds the scan netlist. The figures below are those of the trial netlist
+(floorplan report). The outline is fixed at RTL freeze from the netlist of
+that time.
+
+==========================  ====================
+Quantity                    Trial netlist
+==========================  ====================
+Standard cells (scan size)  9,231 um2
+Macros (LEF)                7,365 um2
+Target core area            26,343 um2
+Box W x H                   230.148 x 143.910 um
+Notch                       92.070 x 64.800 um
+L core area                 26,351 um2
+Starting utilization        63.0%
+==========================  ====================
+
+The notch is 0.40 W by 0.45 H to within the row and site grid. It holds no
+rows, a hard placement blockage, a routing obstruction on every routing layer
+and no power grid.
+
+13.2 Macro placement
+--------------------
+
+The macros are placed from the data flow. Fakeram pins lie on one side edge
+on M4, so each macro is mirrored to face the logic that it serves, with a
+channel of 12 um in front of its pins and a halo of 2 um around it. Origins
+lie on multiples of both the row height and the M4 pitch (2.16 um), so the
+pins meet the M4 tracks. The placement is listed below.
+
+=====================  =================================================  =============
+Macros                 Place                                              Pins face
+=====================  =================================================  =============
+Skid FIFO (2)          Stacked in the southwest corner at the west edge   East, intake
+Activation (2)         North edge of the west leg, beyond the intake      Each other,
+                       channel                                            loader
+Rotary tables (6)      Two stacks of three on the south edge, either      Each other,
+                       side of the drain at the inner corner of the L     drain
+Query (2)              South edge, west of the tables                     Each other,
+                                                                          stream reader
+Page table (1)         South edge, east of the tables                     East, writer
+KV staging (2)         Stacked on the south edge, east of the page table  West, writer
+=====================  =================================================  =============
+
+13.3 Pins
+---------
+
+Every signal pin is on the west edge, the south edge or the north edge of the
+west leg, and none is on the east edge or the notch edges. The pin edges are
+listed below.
+
+=====================  ================================================  =====  ============
+Edge                   Ports                                             Count  Layers
+=====================  ================================================  =====  ============
+West                   Weight stream, in front of the skid FIFO          515    M6
+West                   Activation stream, north of the FIFO              131    M4 and M6
+South                  Query stream, in front of the query macros        67     M5 and M7
+South                  AXI4 master, from the page table to the east end  357    M5 and M7
+North of the west leg  Scan ports, clocks and resets, AXI4-Lite and      134    M5 and M7
+                       ``irq``, west to east
+=====================  ================================================  =====  ============
+
+The weight pins use M6 alone because an M4 pin in front of the FIFO would
+meet the macro's M4 obstruction at once.
+
+13.4 Power grid and layers
+--------------------------
+
+The grid is listed below. Straps on M8 and M9 carry only supply, and the
+block's supply pins are its M9 straps. No grid shape lies in the notch, and
+the floorplan stage stops if one does.
+
+=====  ========================  ==========  =========
+Layer  Use                       Width (um)  Pitch (um)
+=====  ========================  ==========  =========
+M1     Rails on the cell rows    0.018       Row
+M2     Rails on the cell rows    0.018       Row
+M4     Macro supply pins         Kit         Kit
+M5     Straps                    0.120       5.4
+M6     Straps                    0.288       5.4
+M8     Supply straps             1.600       21.6
+M9     Supply straps and pins    1.600       21.6
+=====  ========================  ==========  =========
+
+Tap cells stand every 25 um. Signals use M1 to M7, with routing on M2 to M7
+and clock wires on M4 to M7. Static IR drop is at most 3% of the supply on
+each rail, with the macro powers of section 8.
+
+14 Clock trees
+==============
+
+Each clock port roots its own tree, built with ``BUFx12f_ASAP7_75t_L`` at the
+root and ``BUFx4f``, ``BUFx6f`` and ``BUFx12f`` below it, to a skew target of
+30 ps. The tree of ``clk`` passes through the 8 core clock gates and that of
+``cfg_clk`` through the register gate, so each gated branch is part of its
+clock's tree. The SRAM clock pins are taken off the nets before the
+trees are built, because the tree builder would otherwise give the macros a
+tree of their own that runs ahead of the registers. Each then joins the
+nearest leaf of the register tree on its own branch, so a gated clock stays
+gated.
+
+The port budgets count from the mean clock arrival at the registers, which
+the constraints measure on the built tree. A port register whose clock
+arrives near the mean therefore sees its whole budget. Skew, slack and the
+clock arrival at the port registers are measured at sign-off and kept in the
+run records rather than here.
+
+15 Port budgets and margins
+===========================
+
+The port budgets are the specification's, in mode ``func``. Each leaves the
+period minus the budget minus the setup uncertainty of 21 ps for the path
+between the pin and its register at the port. The late derate of 5% applies
+to that path, so its nominal delay, including setup time or clock to output,
+must stay under the remainder divided by 1.05. The paths are listed below.
+
+==========================  =======  ===============================================  =========  =======
+Ports                       Budget   Register at the port                             Remainder  Nominal
+==========================  =======  ===============================================  =========  =======
+``wgt_*`` inputs            390 ps   Port register of the weight intake               298 ps     284 ps
+``wgt_ready``               390 ps   Its own output register                          298 ps     284 ps
+``act_*`` inputs            320 ps   Beat register of the loader and its control      368 ps     350 ps
+``act_ready``               320 ps   Its own output register                          368 ps     350 ps
+``qry_ready``               285 ps   Output register enables and the skid queue       403 ps     384 ps
+``qry_*`` outputs           285 ps   Output registers                                 403 ps     384 ps
+``m_axi_*`` inputs          355 ps   Channel heads, valid flags and counters          333 ps     317 ps
+``m_axi_*`` outputs         355 ps   Valid registers, and two-entry queues through    333 ps     317 ps
+                                     one select
+``rst_n``                   355 ps   Reset register and handshake output registers    333 ps     317 ps
+``s_axil_*`` and ``irq``    709 ps   Slave registers on ``cfg_clk`` (1,418 ps)        688 ps     655 ps
+``cfg_rst_n``               355 ps   Reset register on ``cfg_clk``                    1,042 ps   992 ps
+==========================  =======  ===============================================  =========  =======
+
+The scan ports have 355 ps in mode ``func``, where ``scan_en`` is held at 0.
+Drivers are ``BUFx2_ASAP7_75t_L`` and loads are 5 fF. Hold uncertainty is
+8 ps, with 5% OCV. In mode ``shift`` every port has 5 ns of the 10 ns period.
+
+The other margins derived in this specification are gathered below.
+
+======================================  ===========================  =======
+Margin                                  Value                        Section
+======================================  ===========================  =======
+Stream cycles under the 100,000 limit   1,552 cycles at 64 lanes     1
+Header bits unused                      119 at 64 lanes              4.2
+Drain latency under the limit of 11     0 edges (word B at 11)       5.2
+Advance end before the next state read  More than 1,800 edges        5.3
+Skid FIFO entries never used            2 of 64                      6
+Starting utilization                    63.0% against 63%            13.1
+======================================  ===========================  =======

@@ -554,15 +554,17 @@ module qkv_drain #(
     assign round_second = stage_count[8][0];
     assign round_pair   = stage_count[8][3:1];
 
-    always_ff @(posedge datapath_clk) begin
-        if (round_slot && !round_second) begin
-            word_a[8*round_pair +: 8] <= output_byte;
+    for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_pack
+        always_ff @(posedge datapath_clk) begin
+            if (round_slot && !round_second && round_pair == byte_index) begin
+                word_a[8*byte_index +: 8] <= output_byte;
+            end
         end
-    end
 
-    always_ff @(posedge datapath_clk) begin
-        if (round_slot && round_second) begin
-            word_b[8*round_pair +: 8] <= output_byte;
+        always_ff @(posedge datapath_clk) begin
+            if (round_slot && round_second && round_pair == byte_index) begin
+                word_b[8*byte_index +: 8] <= output_byte;
+            end
         end
     end
 
