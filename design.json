@@ -70,7 +70,8 @@
       "+test=collisions",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=lookup"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1207,6 +1207,7 @@ module poteau_qkv_tb;
   logic [31:0] axil_result_data;
   logic [1:0]  axil_result_resp;
   bit          axil_check;
+  int          axil_present_cycles;
   logic [31:0] axil_expected_data;
   logic [1:0]  axil_expected_resp;
   string       axil_what;
@@ -1219,13 +1220,45 @@ module poteau_qkv_tb;
     bit response;
     int guard;
 
-    axil_request = 1'b0;
-    axil_done    = 1'b0;
+    axil_request        = 1'b0;
+    axil_done           = 1'b0;
+    axil_present_cycles = 0;
     forever begin
       @(negedge clk);
       if (!axil_request)
         continue;
       cfg_edge();
+
+      // A request shown only while the slave is in reset: the valids are
+      // withdrawn before the reset ends, and nothing may answer it.
+      if (axil_present_cycles > 0) begin
+        if (axil_request_write) begin
+          s_axil_awvalid = 1'b1;
+          s_axil_awaddr  = axil_request_addr;
+          s_axil_wvalid  = 1'b1;
+          s_axil_wdata   = axil_request_data;
+          s_axil_wstrb   = 4'hF;
+          s_axil_bready  = 1'b1;
+        end else begin
+          s_axil_arvalid = 1'b1;
+          s_axil_araddr  = axil_request_addr;
+          s_axil_rready  = 1'b1;
+        end
+        repeat (axil_present_cycles) begin
+          cfg_edge();
+          if (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1)
+            fail($sformatf("AXI4-Lite %s of %h shown during the configuration reset was answered",
+                           axil_request_write ? "write" : "read", axil_request_addr));
+        end
+        s_axil_awvalid      = 1'b0;
+        s_axil_wvalid       = 1'b0;
+        s_axil_arvalid      = 1'b0;
+        axil_present_cycles = 0;
+        axil_request        = 1'b0;
+        axil_done           = 1'b1;
+        continue;
+      end
+
       if (axil_request_write) begin
         if (reset_with_access) begin
           rst_n = 1'b0;
@@ -1262,6 +1295,10 @@ module poteau_qkv_tb;
         end
         if (response && !(addr_done && data_done))
           fail($sformatf("AXI4-Lite %s of %h answered before its request was accepted",
+                         axil_request_write ? "write" : "read", axil_request_addr));
+        // a ready rises only at the first edge that samples its valid
+        if (guard == 0 && (addr_fire || data_fire))
+          fail($sformatf("AXI4-Lite %s of %h: ready high before the edge that first samples the valid",
                          axil_request_write ? "write" : "read", axil_request_addr));
         cfg_edge();
         if (addr_fire) begin
@@ -1306,6 +1343,19 @@ module poteau_qkv_tb;
     axil_request_data  = data;
     axil_done          = 1'b0;
     axil_request       = 1'b1;
+    do
+      @(negedge clk);
+    while (!axil_done);
+  endtask
+
+  task automatic axil_present(input bit write, input logic [11:0] addr, input int cycles);
+    axil_check          = 1'b0;
+    axil_request_write  = write;
+    axil_request_addr   = addr;
+    axil_request_data   = 32'h0000_0001;
+    axil_present_cycles = cycles;
+    axil_done           = 1'b0;
+    axil_request        = 1'b1;
     do
       @(negedge clk);
     while (!axil_done);
@@ -2036,7 +2086,12 @@ module poteau_qkv_tb;
     irq_must_be_low = 1'b1;
     cfg_edge();
     cfg_rst_n = 1'b0;
-    cfg_cycles(3);
+    cfg_cycles(1);
+
+    // a read, then a write, shown alone during the reset and withdrawn
+    axil_present(1'b0, REG_CONTROL, 2);
+    axil_present(1'b1, REG_CONTROL, 2);
+    cfg_cycles(1);
     cfg_rst_n = 1'b1;
     read_expect(TAB_STATE_COS, table_word(TAB_STATE_COS, 0), RESP_OKAY,
                 "STATE_COS[0] in the first cycle after the configuration reset");
@@ -2075,6 +2130,43 @@ module poteau_qkv_tb;
   task automatic test_extremes();
     spacing_check = 1'b1;
     arm_case();
+  endtask
+
+  // Layer 0 of long3 has one key on passes 0 and 1 and a second after the
+  // advance of pass 1, and 132 query words, whose half layer 2 needs.
+  task automatic test_lookup();
+    int          page;
+    logic [31:0] entry;
+    longint      lookup_edge;
+
+    spacing_check = 1'b1;
+    arm_case();
+    if (pass_position[0] != pass_position[1] || pass_position[1] == pass_position[layer_last_pass[0]] ||
+        first_group(0, 1'b1) < 0 || first_group(1, 1'b1) < 0 ||
+        layer_q_words[0] <= 128 || case_layers < 3)
+      fail("long3 lacks a layer with two keys, a repeated key and more than 128 query words");
+
+    // PAGE rewritten between the lookup of pass 0 and the boundary of pass 1
+    page  = (pass_position[0] >> 4) & 255;
+    entry = table_word(TAB_PAGE, page);
+    while (pass_boundary[0] < 0)
+      @(negedge clk);
+    lookup_edge = pass_boundary[0] + WORD_A_EDGE + 1 + GROUP_STRIDE * first_group(0, 1'b1);
+    while (cycle < lookup_edge + 20)
+      @(negedge clk);
+    write_expect(TAB_PAGE + 12'(4*page), entry ^ 32'h0A5A_5A5A, RESP_OKAY, "PAGE rewrite inside a key");
+    read_expect(TAB_PAGE + 12'(4*page), entry ^ 32'h0A5A_5A5A, RESP_OKAY, "PAGE rewrite read back");
+    if (pass_boundary[1] >= 0)
+      fail("the PAGE rewrite was answered after the boundary of pass 1");
+
+    // pass 1 keeps the entry read for pass 0, so the old one is put back after
+    // the time at which a lookup of pass 1 would read the macro
+    while (pass_boundary[1] < 0)
+      @(negedge clk);
+    lookup_edge = pass_boundary[1] + WORD_A_EDGE + 1 + GROUP_STRIDE * first_group(1, 1'b1);
+    while (cycle < lookup_edge + 20)
+      @(negedge clk);
+    write_expect(TAB_PAGE + 12'(4*page), entry, RESP_OKAY, "PAGE restored");
   endtask
 
   // ==========================================================================
@@ -2179,6 +2271,7 @@ module poteau_qkv_tb;
       "core_reset":   begin run_case = "advance";  watchdog_cycles = 80000;  end
       "cfg_reset":    begin run_case = "short3";   watchdog_cycles = 60000;  end
       "extremes":     begin run_case = "extremes"; watchdog_cycles = 40000;  end
+      "lookup":       begin run_case = "long3";    watchdog_cycles = 70000;  end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2197,6 +2290,7 @@ module poteau_qkv_tb;
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
       "extremes":     test_extremes();
+      "lookup":       test_lookup();
       default:        ;
     endcase
     run_to_end();

@@ -266,11 +266,54 @@ def case_extremes():
                 kv_attr=(31 << 16) | (5 << 4) | 7)
 
 
+# ----------------------------------------------------------------------------
+# long3: a long first layer with two address keys, then two short layers
+# ----------------------------------------------------------------------------
+
+def case_long3():
+    draw = Draw(0x6C6F6E33)
+    query_passes = 15
+    first_layer = [
+        dict(groups=[(KIND_QUERY, 0, 0), (KIND_KEY, 1, 8), (KIND_QUERY, 0, 32), (KIND_VALUE, 1, 16)]),
+        dict(groups=[(KIND_QUERY, 1, 0), (KIND_QUERY, 1, 32), (KIND_KEY, 1, 40), (KIND_VALUE, 1, 48)],
+             advance=True),
+    ]
+    for index in range(query_passes):
+        head = 2 + index % 14
+        base = 32 * (index % 2)
+        first_layer.append(dict(groups=[(KIND_QUERY, head, base + 8 * group) for group in range(4)]))
+    first_layer.append(dict(groups=[(KIND_KEY, 2, 0), (KIND_VALUE, 2, 8), (KIND_QUERY, 3, 48),
+                                    (KIND_QUERY, 3, 56)]))
+    layers = [
+        first_layer,
+        [dict(groups=[(KIND_QUERY, 4, 0), (KIND_KEY, 0, 0), (KIND_VALUE, 0, 0), (KIND_QUERY, 4, 32)])],
+        [dict(groups=[(KIND_VALUE, 3, 56), (KIND_QUERY, 5, 8), (KIND_KEY, 3, 16), (KIND_QUERY, 5, 40)])],
+    ]
+    layer_fields = [5, 6, 7]
+
+    vectors = [ActivationSource(seed) for seed in seeds(draw, len(layers))]
+    passes = []
+    for layer, pass_list in enumerate(layers):
+        sigma = spread(vectors[layer])
+        for index, settings in enumerate(pass_list):
+            flags = dict(first=index == 0, last=index == len(pass_list) - 1,
+                         advance=settings.get("advance", False), layer=layer_fields[layer])
+            passes.append((header(spread_scales(draw, sigma, 42.0, (19, 20, 21)), settings["groups"],
+                                  **flags), WeightSource(draw.word())))
+
+    state_cos, state_sin = state_tables(15)
+    step_cos, step_sin = step_tables()
+    return Case(lanes=LANES, passes=passes, vectors=vectors,
+                state_cos=state_cos, state_sin=state_sin, step_cos=step_cos,
+                step_sin=step_sin, pages=page_table(draw), position=15)
+
+
 CASES = {
     "layer64": case_layer64,
     "short3": case_short3,
     "advance": case_advance,
     "extremes": case_extremes,
+    "long3": case_long3,
 }
 
 
