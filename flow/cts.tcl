@@ -79,6 +79,12 @@ foreach net [$block getNets] {
     }
 }
 
+# Each SRAM gets a leaf buffer of its own beside the nearest leaf buffer of its
+# branch, fed from the same net. On the leaf net itself the macro's clock pin
+# slowed the edge past 100 ps at the typical corner and made the leaf's port
+# registers late.
+set db [ord::get_db]
+set sram_index 0
 foreach {pin root} $sram_clocks {
     lassign [[$pin getInst] getLocation] macro_x macro_y
     set best ""
@@ -90,15 +96,25 @@ foreach {pin root} $sram_clocks {
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
     if {$best eq ""} {
         error "cts: no leaf of $root for [[$pin getInst] getName]"
     }
-    $pin connect $best
+
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] sram_clock_buffer_$sram_index]
+    set leaf [odb::dbNet_create $block sram_clock_$sram_index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf
+    $pin connect $leaf
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    incr sram_index
 }
+global_connect
 elapsed "SRAM clocks"
 
 #------------------------------------------------------------------------------

@@ -55,10 +55,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 # Macro grid
 #------------------------------------------------------------------------------
 
-# Fakeram supply pins are M4 bars, reached from the M5 straps over them.
+# Fakeram supply pins are M4 bars. One core M5 strap crosses a small macro,
+# which left 30 mV of drop at the rotary tables, so each macro gets M5 straps
+# of its own, tied to its bars and to the core's M6.
 define_pdn_grid -name macros -macro -default -voltage_domains Core \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+dict with macro_m5_strap {
+    add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+# Rows in the halo lie under the macro grid's straps, not the core's, and
+# must reach them.
+add_pdn_connect -grid macros -layers {M2 M5}
 
 pdngen
 

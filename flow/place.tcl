@@ -14,6 +14,12 @@ proc elapsed {step} {
 # First placement and scan chains
 #------------------------------------------------------------------------------
 
+# Every switching port gets its own buffer, so the port's load and slew do
+# not depend on the logic behind it. The buffers go in ahead of the first
+# placement, which then spreads them; placed at the pins, the west pins' buffers
+# all landed in the one row above the skid FIFO macros.
+buffer_ports -inputs -outputs
+
 global_placement -density $place_density
 elapsed "first placement"
 

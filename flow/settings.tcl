@@ -99,8 +99,10 @@ set tap_distance       25
 set rail_width         0.018
 set m5_strap           {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
 set m6_strap           {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-set m8_strap           {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
-set m9_strap           {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
+set m8_strap           {width 1.6   spacing 1.6   pitch 10.8 offset 4.0}
+set m9_strap           {width 1.6   spacing 1.6   pitch 10.8 offset 4.0}
+# Over each macro its own M5 straps, one pair on every two of its M4 pin bars
+set macro_m5_strap     {width 0.12  spacing 0.072 pitch 1.08 offset 0.300}
 # Cut pitches that keep V6, V7 and V8 arrays apart by the deck's spacing
 set upper_cut_pitch    0.114
 # The kit gives M8 and M9 no resistance, and IR analysis stops without one.
@@ -139,6 +141,7 @@ set clock_wire_layer   M5
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     30
+set sram_clock_buffer  BUFx4f_ASAP7_75t_L
 set hold_margin        5
 
 #------------------------------------------------------------------------------
