@@ -35,6 +35,7 @@ RTL_PARAMS   ?=
 # Kit
 # ==============================================================================
 
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
@@ -60,7 +61,7 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 SDC_FUNC     := constraints/func.sdc
 SDC_SHIFT    := constraints/shift.sdc
 
-export DESIGN_TOP RTL_FILES RTL_PARAMS PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST CELL_LEFS \
+export FLOW_HOME DESIGN_TOP RTL_FILES RTL_PARAMS PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST CELL_LEFS \
        TECH_LEF MACRO_LIBS MACRO_LEFS DONT_USE SDC_FUNC SDC_SHIFT THREADS
 
 # ==============================================================================
@@ -278,8 +279,14 @@ picture-routed: $(call stage_db,route)
 # Sign-off
 # ==============================================================================
 
+# The sign-off command, then the project's own checks of what it does not
+# measure: floorplan and scan targets, fanout and threshold share on the
+# placed and routed design, scan shift and four-state reset simulations.
 signoff: final views
-	signoff run signoff/$(DESIGN_TOP).toml
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-placed check-routed scan-sim reset-x-sim || status=1; \
+	exit $$status
 
 # ==============================================================================
 # Model and testbench

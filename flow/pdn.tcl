@@ -58,8 +58,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 # Fakeram supply pins are M4 bars. One core M5 strap crosses a small macro,
 # which left 30 mV of drop at the rotary tables, so each macro gets M5 straps
 # of its own, tied to its bars and to the core's M6.
+# The grid halo is half the row halo, so the core straps reach past the first
+# rail outside it. With equal halos the straps stopped 9 nm short of that
+# rail, which lost its vias and dropped 80 mV under the port buffers above the
+# skid FIFO.
 define_pdn_grid -name macros -macro -default -voltage_domains Core \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_macro_halo $grid_macro_halo $grid_macro_halo $grid_macro_halo]
 dict with macro_m5_strap {
     add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing \
         -pitch $pitch -offset $offset

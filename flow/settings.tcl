@@ -96,6 +96,7 @@ set pin_step_tracks    2
 
 set tap_cell           TAPCELL_ASAP7_75t_L
 set tap_distance       25
+set grid_macro_halo    1.0
 set rail_width         0.018
 set m5_strap           {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
 set m6_strap           {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
