@@ -548,26 +548,30 @@ until layout connects it. The chains follow the rules below.
 =========
 
 ``LANES`` = 64 was chosen from the first synthesis of the full design at 64
-lanes. Its area report gives the figures below.
+lanes, which gave 55,618 cells (42,616 logic, 12,978 registers, 9 clock
+gates and 15 macros) and 8,285 um2 of standard cells. The RTL was frozen at
+commit ``936c3f2``, and the area report of its synthesis gives the figures
+below.
 
 =================  ========  ===========
 Class              Cells     Area (um2)
 =================  ========  ===========
-Logic              42,616
-Registers          12,978
-Clock gates        9
+Logic              40,366    4,363
+Registers          12,806    3,738
+Clock gates        9         2
 Macros             15        7,157
-Standard cells               8,285
-Total              55,618
+Standard cells     53,181    8,103
 =================  ========  ===========
 
 The macro area here is that of the Liberty views, and the floorplan uses the
 7,365 um2 of the LEF footprints. The specification estimates about 80,000
-placed cells, and scan flops, hold buffers and repair buffers are added after
-synthesis. 64 lanes is the nearest of the accepted lane counts to that
-estimate, and a lower lane count would only move further away. The 9 clock
-gates are the 4 shadow gates, 3 header capture gates, the drain datapath gate
-and the configuration register gate.
+placed cells. The placed design of the first whole sign-off run holds 65,919
+cells, with scan flops, port buffers, hold buffers and repair buffers, so
+even the largest accepted lane count stays about 18% below the estimate.
+A lower lane count would only move further away, and the design is neither
+padded nor cut to reach the estimate. The 9 clock gates are the 4 shadow
+gates, 3 header capture gates, the drain datapath gate and the configuration
+register gate.
 
 13 Floorplan
 ============
@@ -585,21 +589,21 @@ sites). With a notch of a W by b H, the core area of the L is
 The floorplan stage sets A to the cell and macro area over the starting
 utilization of 63%, solves for W, and snaps the core corners to sites and
 rows. Flip-flops are counted at the size of their scan twins, so the outline
-holds the scan netlist. The figures below are those of the trial netlist
-(floorplan report). The outline is fixed at RTL freeze from the netlist of
-that time.
+holds the scan netlist. The outline was fixed at RTL freeze from the netlist
+of commit ``936c3f2`` (floorplan report). The table below gives it beside the
+trial netlist's.
 
-==========================  ====================
-Quantity                    Trial netlist
-==========================  ====================
-Standard cells (scan size)  9,231 um2
-Macros (LEF)                7,365 um2
-Target core area            26,343 um2
-Box W x H                   230.148 x 143.910 um
-Notch                       92.070 x 64.800 um
-L core area                 26,351 um2
-Starting utilization        63.0%
-==========================  ====================
+==========================  ====================  ====================
+Quantity                    Trial netlist         RTL freeze
+==========================  ====================  ====================
+Standard cells (scan size)  9,231 um2             9,036 um2
+Macros (LEF)                7,365 um2             7,365 um2
+Box W x H                   230.148 x 143.910 um  228.798 x 143.100 um
+Notch                       92.070 x 64.800 um    91.530 x 64.530 um
+Die area of the L           n/a                   26,835 um2
+L core area                 26,351 um2            26,036 um2
+Starting utilization        63.0%                 63.0%
+==========================  ====================  ====================
 
 The notch is 0.40 W by 0.45 H to within the row and site grid. It holds no
 rows, a hard placement blockage, a routing obstruction on every routing layer
