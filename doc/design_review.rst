@@ -34,14 +34,15 @@ that covers it.
      - High
      - Vector ``k`` is loaded into half ``k mod 2`` and layer ``k`` reads
        half ``k mod 2``.
-     - ``short3``: three layers straight after reset with different vectors.
+     - ``review`` (case ``short3``): three layers straight after reset with
+       different vectors.
    * - R3
      - The lane's control bits reached the accumulator one stage ahead of
        the product, so a row whose only weight is in column 2,047 summed to 0.
      - Medium
      - The lane delays its control bits by one register. The undelayed valid
        enables the product register.
-     - ``short3``: single non-zero weight in column 0 and in column 2,047,
+     - ``review``: single non-zero weight in column 0 and in column 2,047,
        with ``wgt_valid`` bubbles there.
    * - R4
      - Double rounding of value rows (sum 81, multiplier 1, shift 1 gave 2).
@@ -89,7 +90,8 @@ that covers it.
      - High
      - The position increments at the boundary of the flagged pass. Only the
        table advance waits for the drain.
-     - ``advance``: each token's layer follows the flagged pass at once.
+     - ``advance``: each token's layer follows the flagged pass at once;
+       ``lookup``: a second address key inside one layer.
    * - S2
      - After a core reset, weights and vectors could not be realigned, and
        the loader discarded the first vector after power-up.

@@ -16,10 +16,11 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 1      543c391   detailed route  +27.5    0        +5.4     0         0      n/a       ``first_layout.rst``
 2      936c3f2   sign-off        +13.9    0        +5.4     0         0      10,215    ``first_signoff.rst``
-3      see 4     detailed route  +11.8    0        +7.1     0         0      n/a       ``first_signoff.rst``
-4      see 4     detailed route  +15.9    0        +7.5     0         0      n/a       ``first_signoff.rst``
+3      trial     detailed route  +11.8    0        +7.1     0         0      n/a       ``first_signoff.rst``
+4      trial     detailed route  +19.4    0        +6.3     0         0      n/a       ``first_signoff.rst``
+5      6cbddfb   detailed route  +9.9     0        +6.7     0         0      n/a       ``first_signoff.rst``
+6      082c450   sign-off        +10.2    0        +7.0     0         0      see rec.  ``second_signoff.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
-Runs 3 and 4 were trials in their own build folders on the way to the
-next commit, one change each (port buffers, then the macro grid), and their
-record is that of run 2.
+Runs 3 and 4 were trials in build folders of their own, one change each on
+the way to commit ``6cbddfb``, and their record is that of run 2.
