@@ -285,8 +285,17 @@ picture-routed: $(call stage_db,route)
 signoff: final views
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory check-placed check-routed scan-sim reset-x-sim || status=1; \
+	$(MAKE) --no-print-directory check-placed check-routed clock-tree scan-sim reset-x-sim || status=1; \
 	exit $$status
+
+# Insertion delay and skew of each tree, over every register and SRAM clock
+# pin, at the slow corner with the final parasitics
+clock-tree: $(FINAL_GDS)
+	INPUT=$(call stage_db,final) STAGE_DIR=$(FINAL_DIR) \
+	    $(PNR) $(PNR_OPTS) -log $(FINAL_DIR)/clock_tree.log checks/clock_tree.tcl
+	@head -3 $(FINAL_DIR)/clock_tree.rpt
+
+.PHONY: clock-tree
 
 # ==============================================================================
 # Model and testbench
