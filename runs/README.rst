@@ -19,7 +19,7 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 3      trial     detailed route  +11.8    0        +7.1     0         0      n/a       ``first_signoff.rst``
 4      trial     detailed route  +19.4    0        +6.3     0         0      n/a       ``first_signoff.rst``
 5      6cbddfb   detailed route  +9.9     0        +6.7     0         0      n/a       ``first_signoff.rst``
-6      082c450   sign-off        +10.2    0        +7.0     0         0      see rec.  ``second_signoff.rst``
+6      082c450   sign-off        +10.2    0        +7.0     0         0      10,242    ``second_signoff.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Runs 3 and 4 were trials in build folders of their own, one change each on
