@@ -20,7 +20,10 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 4      trial     detailed route  +19.4    0        +6.3     0         0      n/a       ``first_signoff.rst``
 5      6cbddfb   detailed route  +9.9     0        +6.7     0         0      n/a       ``first_signoff.rst``
 6      082c450   sign-off        +10.2    0        +7.0     0         0      10,242    ``second_signoff.rst``
+7      0f16c4c   sign-off PASS   +10.2    0        +7.0     0         0      10,242    ``second_signoff.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
-Runs 3 and 4 were trials in build folders of their own, one change each on
+Run 7 judged the layout of run 6 again after the stale pending row was
+removed, and its sign-off slack was +17.4 ps setup and +1.7 ps hold. Runs 3
+and 4 were trials in build folders of their own, one change each on
 the way to commit ``6cbddfb``, and their record is that of run 2.

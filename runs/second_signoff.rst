@@ -31,8 +31,19 @@ missing record was still listed although the same run wrote the record::
     PASS  coverage     3 of 3 items passed (lines 99.45%, branches 98.27%)
     FAIL  record       nothing fails under the pending row poteau_qkv:record: remove the row
 
-The row was removed, ``runs/signoff.csv`` was committed, and a third whole
-run was started on the same layout.
+The row was removed and ``runs/signoff.csv`` was committed. Run 7, a third
+whole run on the same layout at commit ``0f16c4c`` (35 minutes), then ended::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS poteau_qkv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks passed on that layout too::
+
+    floorplan_check PASS: 44624 passed, 0 failed
+    fanout_check PASS: no register over 48 sinks
+    vt_share PASS: SLVT 4.3% of 66327 cells, limit 32%
+    SCAN PASS 8 chains, 1857 shift cycles
+    RESET-X PASS control outputs known in all 452 samples
 
 2 Before and After
 ==================
