@@ -127,7 +127,7 @@ $(REFERENCE_V): $(STAMPS)/reference
 	$(REFERENCE) --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 \
 	    || { tail -30 $(@D)/reference.log; exit 1; }
 
-eqcheck: $(REFERENCE_V) $(NETLIST)
+equivalence: $(REFERENCE_V) $(NETLIST)
 	python3 $(EQCHECK_JOB) --work $(EQ_DIR)/job --top $(DESIGN_TOP) \
 	    --reference $(REFERENCE_V) --findings $(EQ_DIR)/reference/findings.txt \
 	    --netlist $(NETLIST) $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages) \
@@ -333,7 +333,7 @@ versions:
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQ_DIR) $(STAGES:%=$(BUILD)/%) $(VIEWS_DIR) $(BENCH_DIR)
 
-.PHONY: synth lint eqcheck $(STAGES) views signoff model-test bench versions clean FORCE
+.PHONY: synth lint equivalence $(STAGES) views signoff model-test bench versions clean FORCE
 
 # ==============================================================================
 # Scan shift and reset simulations

@@ -56,7 +56,7 @@ step layout-checks       make check-placed check-routed
 step layout-checks-fail  make check-bad-inputs
 
 # Equivalence of the final netlist with the RTL
-step equivalence         make eqcheck NETLIST=build/final/poteau_qkv.v THREADS="$threads"
+step equivalence         make equivalence NETLIST=build/final/poteau_qkv.v THREADS="$threads"
 
 # Scan and reset simulations
 step scan-shift          make scan-sim
