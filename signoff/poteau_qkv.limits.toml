@@ -1,6 +1,8 @@
 # Poteau-QKV sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
+# Ceiling for synthesis, twice the estimate of about 80,000 cells; the
+# command bars synthesized cells above 1.5 times this figure.
 cells = 160000
 
 [limits]
@@ -101,3 +103,9 @@ load_ff = 5
 figure = "layer_cycles_at_64_lanes"
 value = "bench_layer_cycles * bench_lanes / 64"
 max = 100000
+
+# Outline at RTL freeze: 63% starting utilization gives an L in a
+# 228.798 x 143.100 um bounding box, which is the figure measured here.
+[[goal]]
+figure = "die_area_um2"
+max = 32750
