@@ -47,10 +47,27 @@ sim_gates     = $(SIM) sim --seed $(SEED) $(SIM_LIMITS) -nospecify --top $(1) $(
 EQCHECK      := eqcheck
 EQCHECK_JOB  := tools/eqcheck_job.py
 EQCHECK_WALL ?= 3600
-REFERENCE     = $(SYNTH) ref --top $(DESIGN_TOP) --threads $(THREADS) \
+
+# $(call reference_run,OUTPUT,FOLDER): reference netlist of the RTL, with its
+# findings and log in FOLDER
+reference_run = $(SYNTH) ref --top $(DESIGN_TOP) --threads $(THREADS) \
                 $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
-                $(addprefix -G ,$(RTL_PARAMS)) --remove-port scan_out
-EQCHECK_RUN   = $(EQCHECK) --config
+                $(addprefix -G ,$(RTL_PARAMS)) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) \
+                --findings $(2)/findings.txt -o $(1) $(RTL_FILES) > $(2)/reference.log 2>&1 \
+                || { tail -30 $(2)/reference.log; exit 1; }
+
+# $(call equivalence_run,NETLIST,REFERENCE,FOLDER): job folder, then the proof
+equivalence_run = python3 $(EQCHECK_JOB) --work $(3)/job --top $(DESIGN_TOP) \
+                  --reference $(2) --findings $(dir $(2))findings.txt \
+                  --netlist $(1) $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages) \
+                  $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(addprefix --clock ,$(EQUIVALENCE_CLOCKS)) \
+                  $(addprefix --constant ,$(EQUIVALENCE_CONSTANTS)) \
+                  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) \
+                  --wall $(EQCHECK_WALL) --threads $(THREADS) \
+                  && cd $(3)/job && $(EQCHECK) --config job.yaml
+
+# Settings that name the tools, for the stamps
+REFERENCE_TOOL = $(SYNTH) ref $(shell $(SYNTH) --version)
 
 # ==============================================================================
 # Versions
