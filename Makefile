@@ -120,20 +120,20 @@ NETLIST      ?= $(SYNTH_NETLIST)
 EQ_DIR       := $(BUILD)/eq
 REFERENCE_V  := $(EQ_DIR)/reference/$(DESIGN_TOP).v
 
-$(eval $(call stamp_rule,reference,$(RTL_FILES) tools/tools.mk,$(REFERENCE) $(shell $(SYNTH) --version)))
+# Both clocks are listed, the scan enable is held off, and the scan outputs,
+# which the RTL ties low, are left out of the proof.
+EQUIVALENCE_CLOCKS        := clk cfg_clk
+EQUIVALENCE_CONSTANTS     := scan_en=0
+EQUIVALENCE_REMOVED_PORTS := scan_out
+
+$(eval $(call stamp_rule,reference,$(RTL_FILES) tools/tools.mk,$(REFERENCE_TOOL) $(RTL_PARAMS) $(CELL_LIBS) $(MACRO_LIBS) $(EQUIVALENCE_REMOVED_PORTS)))
 
 $(REFERENCE_V): $(STAMPS)/reference
 	@mkdir -p $(@D)
-	$(REFERENCE) --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 \
-	    || { tail -30 $(@D)/reference.log; exit 1; }
+	$(call reference_run,$@,$(@D))
 
 equivalence: $(REFERENCE_V) $(NETLIST)
-	python3 $(EQCHECK_JOB) --work $(EQ_DIR)/job --top $(DESIGN_TOP) \
-	    --reference $(REFERENCE_V) --findings $(EQ_DIR)/reference/findings.txt \
-	    --netlist $(NETLIST) $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages) \
-	    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --clock clk --clock cfg_clk \
-	    --constant scan_en=0 --remove-port scan_out --wall $(EQCHECK_WALL) --threads $(THREADS)
-	cd $(EQ_DIR)/job && $(EQCHECK_RUN) job.yaml
+	$(call equivalence_run,$(NETLIST),$(REFERENCE_V),$(EQ_DIR))
 
 # ==============================================================================
 # Layout
