@@ -52,6 +52,35 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $upper_cut_pitch \
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 #------------------------------------------------------------------------------
+# Rotary table grid
+#------------------------------------------------------------------------------
+
+# The six rotary tables draw as much as an SRAM of four times their area, and
+# the sign-off run of the first closure saw 21 mV of drop at them, most of it
+# on the M6 straps to the nearest M9 crossing. Their own M6 and M7 straps take
+# the current straight up to the M8 straps that cross every table.
+define_pdn_grid -name tables -macro -cells $table_macro -voltage_domains Core \
+    -halo [lrepeat 4 $grid_macro_halo]
+dict with macro_m5_strap {
+    add_pdn_stripe -grid tables -layer M5 -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset
+}
+dict with table_m6_strap {
+    add_pdn_stripe -grid tables -layer M6 -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset
+}
+dict with table_m7_strap {
+    add_pdn_stripe -grid tables -layer M7 -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset -snap_to_grid
+}
+add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
+add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch $upper_cut_pitch \
+    -dont_use_vias {.*widePWR.*}
+add_pdn_connect -grid tables -layers {M7 M8} -cut_pitch $upper_cut_pitch \
+    -dont_use_vias {.*widePWR.*}
+
+#------------------------------------------------------------------------------
 # Macro grid
 #------------------------------------------------------------------------------
 

@@ -104,6 +104,12 @@ set m8_strap           {width 1.6   spacing 1.6   pitch 10.8 offset 4.0}
 set m9_strap           {width 1.6   spacing 1.6   pitch 10.8 offset 4.0}
 # Over each macro its own M5 straps, one pair on every two of its M4 pin bars
 set macro_m5_strap     {width 0.12  spacing 0.072 pitch 1.08 offset 0.300}
+# Over each rotary table, M6 and M7 straps of its own down to its M5 straps
+# and up to the core's M8. M7 widths come from the layer's width table, and
+# the pair's step of 0.64 um keeps both straps on the M7 tracks.
+set table_macro        fakeram7_64x21
+set table_m6_strap     {width 0.288 spacing 0.096 pitch 2.7   offset 0.513}
+set table_m7_strap     {width 0.544 spacing 0.096 pitch 2.688 offset 0.6}
 # Cut pitches that keep V6, V7 and V8 arrays apart by the deck's spacing
 set upper_cut_pitch    0.114
 # The kit gives M8 and M9 no resistance, and IR analysis stops without one.
