@@ -80,7 +80,7 @@ foreach net [$block getNets] {
 }
 
 # Each SRAM gets a leaf buffer of its own beside the nearest leaf buffer of its
-# branch, fed from the same net. On the leaf net itself the macro's clock pin
+# branch, fed from that buffer's input or from a net further up the branch. On the leaf net itself the macro's clock pin
 # slowed the edge past 100 ps at the typical corner and made the leaf's port
 # registers late.
 set db [ord::get_db]
@@ -104,10 +104,25 @@ foreach {pin root} $sram_clocks {
         error "cts: no leaf of $root for [[$pin getInst] getName]"
     }
 
+    # The tap moves up the branch by the lead, one buffer a level.
+    set tap [[$best findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_lead} {incr level} {
+        set parent ""
+        foreach iterm [$tap getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set parent [$iterm getInst]
+            }
+        }
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+            break
+        }
+        set tap [[$parent findITerm A] getNet]
+    }
+
     set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] sram_clock_buffer_$sram_index]
     set leaf [odb::dbNet_create $block sram_clock_$sram_index]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $leaf
     $pin connect $leaf
     $buffer setLocation {*}[$best getLocation]
@@ -116,6 +131,9 @@ foreach {pin root} $sram_clocks {
 }
 global_connect
 elapsed "SRAM clocks"
+
+source [file join $flow_dir scan_order.tcl]
+elapsed "scan order"
 
 #------------------------------------------------------------------------------
 # Repair

@@ -149,6 +149,10 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     30
 set sram_clock_buffer  BUFx4f_ASAP7_75t_L
+# Every SRAM input needs 50 ps of hold at every corner. Clocked two levels of
+# the tree ahead of its registers, an SRAM needs about 3,000 fewer hold
+# buffers on its inputs and gives its read data earlier.
+set sram_clock_lead    2
 set hold_margin        5
 
 #------------------------------------------------------------------------------
