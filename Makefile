@@ -141,7 +141,7 @@ equivalence: $(REFERENCE_V) $(NETLIST)
 
 # Every file in flow/ that is not a stage script is a setting of every stage,
 # but for the scripts that only read a finished layout.
-STAGES       := floorplan place cts route final
+STAGES       := floorplan place cts route eco final
 LAYOUT_READERS := flow/gds.py flow/views.tcl flow/picture.tcl flow/palette.py
 FLOW_SHARED   = $(filter-out $(STAGES:%=flow/%.tcl) $(LAYOUT_READERS),$(wildcard flow/*))
 stage_db      = $(BUILD)/$(1)/$(DESIGN_TOP).odb
@@ -163,7 +163,8 @@ $(eval $(call stage_rule,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call stage_rule,place,$(call stage_db,floorplan)))
 $(eval $(call stage_rule,cts,$(call stage_db,place)))
 $(eval $(call stage_rule,route,$(call stage_db,cts)))
-$(eval $(call stage_rule,final,$(call stage_db,route)))
+$(eval $(call stage_rule,eco,$(call stage_db,route)))
+$(eval $(call stage_rule,final,$(call stage_db,eco)))
 
 # ==============================================================================
 # Layout checks
@@ -171,7 +172,8 @@ $(eval $(call stage_rule,final,$(call stage_db,route)))
 
 LAYOUT_LEFS  := $(CELL_LEFS) $(MACRO_LEFS)
 PLACED_DEF   := $(BUILD)/place/$(DESIGN_TOP).def
-ROUTED_DEF   := $(BUILD)/route/$(DESIGN_TOP).def
+# The routed design is the one that the ECO stage hands to the final stage.
+ROUTED_DEF   := $(BUILD)/eco/$(DESIGN_TOP).def
 FLOORPLAN_RPT := $(BUILD)/floorplan/floorplan.rpt
 BAD_CASES    := tests/cases/layout
 
@@ -186,7 +188,7 @@ endef
 check-placed: $(call stage_db,place)
 	$(call layout_checks,$(PLACED_DEF))
 
-check-routed: $(call stage_db,route)
+check-routed: $(call stage_db,eco)
 	$(call layout_checks,$(ROUTED_DEF))
 
 # Each check must fail on its bad input.
@@ -270,8 +272,8 @@ endef
 picture: $(call stage_db,place)
 	$(call picture_run,$(PLACED_DEF),$(BUILD)/place/$(DESIGN_TOP).png)
 
-picture-routed: $(call stage_db,route)
-	$(call picture_run,$(ROUTED_DEF),$(BUILD)/route/$(DESIGN_TOP).png)
+picture-routed: $(call stage_db,eco)
+	$(call picture_run,$(ROUTED_DEF),$(BUILD)/eco/$(DESIGN_TOP).png)
 
 .PHONY: check-placed check-routed check-bad-inputs picture picture-routed
 
@@ -296,6 +298,16 @@ clock-tree: $(FINAL_GDS)
 	@head -3 $(FINAL_DIR)/clock_tree.rpt
 
 .PHONY: clock-tree
+
+# Hold buffers of the final layout by path class, with their workload power
+# when a sign-off run has left its power table
+POWER_TABLE  ?= $(BUILD)/signoff/$(DESIGN_TOP)/power/instances.tsv
+
+hold-buffers: $(call stage_db,final)
+	INPUT=$(call stage_db,final) STAGE_DIR=$(FINAL_DIR) POWER_TABLE=$(wildcard $(POWER_TABLE)) \
+	    $(PNR) $(PNR_OPTS) -log $(FINAL_DIR)/hold_buffers.log checks/hold_buffers.tcl
+
+.PHONY: hold-buffers
 
 # ==============================================================================
 # Model and testbench

@@ -45,7 +45,7 @@ step function            signoff run signoff/poteau_qkv.toml --only lock,design,
 
 # Layout at full size, through detailed routing
 step layout              make final THREADS="$threads"
-step layout-gate         python3 checks/flow_gate.py build/route/gate.rpt \
+step layout-gate         python3 checks/flow_gate.py build/eco/gate.rpt \
                              --require setup_wns_ps hold_wns_ps router_violations unrouted_nets \
                                        unplaced_instances placement_errors floating_supply
 step layout-gate-fails   expect_failure python3 checks/flow_gate.py tests/cases/gate/negative_slack.rpt \

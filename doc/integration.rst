@@ -185,3 +185,71 @@ parent should treat them as estimates.
 * The macro powers used for IR drop are the specification's assumptions.
 * The timing models cover mode ``func``. Mode ``shift`` is covered by its
   constraints only.
+
+9 Changes after layout freeze
+=============================
+
+The routed layout passes through a repair stage (``make eco``) before the
+final stage. It extracts the routed database and times it at both corners.
+Each repair runs only when its own figures miss: slew, capacitance and
+fanout, setup at the slow corner, and hold at either corner against the
+flow's hold margin of 5 ps. Paths from input ports to their port registers
+are held to 10 ps, with delay buffers before the port register, because the
+first closure's sign-off read such a path 3.3 ps below the flow's extracted
+figure. The changed nets are then routed again, and every other
+cell and wire stays in place. ``build/eco/eco.rpt`` gives the figures before
+and after the repair, and ``build/eco/eco_changes.rpt`` lists every inserted,
+removed or resized cell with its old and new cell. When nothing misses, the
+routed database goes to the final stage unchanged.
+
+A change of function after the layout is frozen is made as an ECO on the
+frozen routed database, so that the abstract, the pins and the parent's
+floorplan stay valid. The frozen RTL, constraints and layout scripts are not
+edited for it, and ``make`` still rebuilds the frozen database from them. An
+ECO named ``NAME`` consists of the files listed below.
+
+=================================  ==========================================================
+File                               Contents
+=================================  ==========================================================
+``eco/NAME.patch``                 Changes to the RTL and the testbench, against the frozen
+                                   sources
+``eco/NAME.tcl``                   Layout script that edits the frozen routed database
+``signoff/poteau_qkv_eco.toml``    Sign-off configuration of the changed block
+=================================  ==========================================================
+
+``make`` applies the patch to a copy of the project in ``build/eco_NAME``,
+where the testbench runs on the changed RTL and synthesis writes the changed
+netlist. No tool derives a functional patch, so the script reads the frozen
+routed database (``build/eco/poteau_qkv.odb``) and copies into it the fan-in
+cones of the changed registers from that netlist. Registers are matched by
+name, because gate and net names differ between the two netlists, and gates
+left without loads are removed. The script then places the new cells with
+every frozen cell locked, destroys the wires of each net whose pins changed,
+routes those nets incrementally, repairs timing as the repair stage does, and
+hands the result to the final stage in the copy. The ECO has its own make
+targets for the copy, the layout and its sign-off, and ``make signoff`` runs
+them after the frozen block's own sign-off.
+
+The ECO's sign-off configuration includes the same limits file as the
+block's, names the copy's netlist, DEF and GDS, and adds a ``[frozen]``
+table that compares the result with the frozen layout. Its keys are listed
+below.
+
+=================  ==========================================================================
+Key                Setting
+=================  ==========================================================================
+``start``          The frozen final DEF, ``build/final/poteau_qkv.def``
+``keep``           ``ports``, ``pins``, ``pin_order``, ``outline`` and ``placement``, and
+                   ``clock_tree`` unless the change adds registers. ``netlist`` and
+                   ``logic`` are left out, because the function changes.
+``layers``         Layers on which wires, vias and fill must stay as they are, for a change
+                   that is routed on the other layers only
+``except``         Cells that the change removes (for ``placement``) or adds to a clock tree
+                   (for ``clock_tree``), named as the failing check prints them
+``reason``         The change and why each exception is needed
+=================  ==========================================================================
+
+Its own goals bound the figures of the frozen check (``cells_added``,
+``cells_removed``, ``cells_moved`` and ``nets_rerouted``) to what the change
+needs, and its open items stand in ``signoff/pending`` under the
+configuration's own name.

@@ -154,6 +154,9 @@ set sram_clock_buffer  BUFx4f_ASAP7_75t_L
 # buffers on its inputs and gives its read data earlier.
 set sram_clock_lead    2
 set hold_margin        5
+set port_hold_margin   10
+set port_hold_buffer   BUFx2_ASAP7_75t_L
+set port_hold_steps    3
 
 #------------------------------------------------------------------------------
 # Shared steps
