@@ -257,6 +257,79 @@ $(VIEWS_DIR)/$(DESIGN_TOP).%.lib: $(STAMPS)/views
 views: $(VIEW_FILES)
 
 # ==============================================================================
+# Hand-off check
+# ==============================================================================
+
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_CASES     := tests/cases/handoff
+HANDOFF_CORNERS   := slow fast
+HANDOFF_TOLERANCE := 15
+
+# The routed database needs the layout tool. The parent sessions use plain
+# OpenROAD, as a parent flow would.
+# $(call handoff_timing,VIEW,CORNER)
+define handoff_timing
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "handoff $(1) $(2): $(HANDOFF_DIR)/$(1).$(2).log"
+	@HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(if $(filter flat,$(1)),$(PNR) $(PNR_OPTS),openroad -no_init -exit) checks/handoff_timing.tcl \
+	    > $(HANDOFF_DIR)/$(1).$(2).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1).$(2).log; exit 1; }
+endef
+
+# $(call handoff_place,STANDIN_LEF)
+handoff_place = VIEWS_DIR=$(VIEWS_DIR) STANDIN_LEF=$(1) openroad -no_init -exit checks/handoff_place.tcl
+
+# $(call gds_notch,GDS)
+gds_notch     = DESIGN_TOP=$(DESIGN_TOP) GDS=$(1) DEF=$(FINAL_DEF) $(KLAYOUT) -b -r checks/gds_notch.py
+
+.PRECIOUS: $(HANDOFF_DIR)/flat.%.rpt $(HANDOFF_DIR)/model.%.rpt
+
+$(HANDOFF_DIR)/flat.%.rpt: $(call stage_db,final) checks/handoff_timing.tcl
+	$(call handoff_timing,flat,$*)
+
+$(HANDOFF_DIR)/model.%.rpt: $(HANDOFF_DIR)/flat.%.rpt $(VIEW_FILES) checks/handoff_timing.tcl
+	$(call handoff_timing,model,$*)
+
+handoff: $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/model.%.rpt)
+	@echo "handoff gds: $(HANDOFF_DIR)/gds_notch.log"
+	@$(call gds_notch,$(FINAL_GDS)) > $(HANDOFF_DIR)/gds_notch.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/gds_notch.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/gds_notch.log
+	@echo "handoff place: $(HANDOFF_DIR)/place.log"
+	@$(call handoff_place,$(HANDOFF_CASES)/dma_standin.lef) > $(HANDOFF_DIR)/place.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/place.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/place.log
+	python3 checks/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --output $(HANDOFF_DIR)/handoff.rpt \
+	    $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(HANDOFF_DIR)/flat.$(corner).rpt $(HANDOFF_DIR)/model.$(corner).rpt)
+
+# Each part must fail on its bad input: a stand-in 2 um too wide and tall, a
+# GDS with a 1 um M1 box in the middle of the notch, and a model report with
+# one group's setup slack moved by 20 ps.
+HANDOFF_FAULTS := $(HANDOFF_DIR)/faults
+
+handoff-fails: $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_DIR)/flat.slow.rpt
+	@mkdir -p $(HANDOFF_FAULTS)
+	@$(call expect_failure,$(HANDOFF_FAULTS)/place_wide.log,FAIL .* overlaps, \
+	    $(call handoff_place,$(HANDOFF_CASES)/dma_standin_wide.lef))
+	DESIGN_TOP=$(DESIGN_TOP) GDS=$(FINAL_GDS) LAYER=19/0 BOX="180 110 181 111" \
+	    OUTPUT=$(HANDOFF_FAULTS)/notch_shape.gds $(KLAYOUT) -b -r checks/gds_add_shape.py
+	@$(call expect_failure,$(HANDOFF_FAULTS)/gds_notch.log,FAIL 1 shapes, \
+	    $(call gds_notch,$(HANDOFF_FAULTS)/notch_shape.gds))
+	awk '$$1 == "group" && $$2 == "qry_" && $$3 == "output" { $$6 = sprintf("%.2f", $$6 + 20) } 1' \
+	    $(HANDOFF_DIR)/flat.slow.rpt > $(HANDOFF_FAULTS)/model_moved.slow.rpt
+	@$(call expect_failure,$(HANDOFF_FAULTS)/compare.log,qry_ output setup differs by 20.00 ps, \
+	    python3 checks/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --output $(HANDOFF_FAULTS)/handoff.rpt \
+	        --pair slow $(HANDOFF_DIR)/flat.slow.rpt $(HANDOFF_FAULTS)/model_moved.slow.rpt)
+	@echo "handoff-fails: every part failed its bad input"
+
+clean: clean-handoff
+
+clean-handoff:
+	rm -rf $(HANDOFF_DIR)
+
+.PHONY: handoff handoff-fails clean-handoff
+
+# ==============================================================================
 # Pictures
 # ==============================================================================
 
@@ -283,11 +356,13 @@ picture-routed: $(call stage_db,eco)
 
 # The sign-off command, then the project's own checks of what it does not
 # measure: floorplan and scan targets, fanout and threshold share on the
-# placed and routed design, scan shift and four-state reset simulations.
+# placed and routed design, scan shift and four-state reset simulations, the
+# hand-off views in a parent, and the hold buffer count by path class.
 signoff: final views
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory check-placed check-routed clock-tree scan-sim reset-x-sim || status=1; \
+	$(MAKE) --no-print-directory check-placed check-routed clock-tree scan-sim reset-x-sim handoff \
+	    hold-buffers || status=1; \
 	exit $$status
 
 # Insertion delay and skew of each tree, over every register and SRAM clock

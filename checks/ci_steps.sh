@@ -55,6 +55,10 @@ step early               signoff run signoff/poteau_qkv.toml --early build/place
 step layout-checks       make check-placed check-routed
 step layout-checks-fail  make check-bad-inputs
 
+# Hand-off views in a parent: placement, GDS notch and timing model
+step handoff             make handoff THREADS="$threads"
+step handoff-fails       make handoff-fails THREADS="$threads"
+
 # Equivalence of the final netlist with the RTL
 step equivalence         make equivalence NETLIST=build/final/poteau_qkv.v THREADS="$threads"
 

@@ -40,11 +40,18 @@ File                            Target  Contents
 ``poteau_qkv.shift.sdc``        views   Constraints of mode ``shift``
 ==============================  ======  =========================================================
 
-The abstract's ``SIZE`` is the bounding box. The L is carried by the
-obstructions. Both legs are obstructed on every layer that the block uses,
-and the notch is obstructed on every routing and cut layer because it is kept
-empty. The LEF has no ``OVERLAP`` geometry, so a parent flow that places the
-DMA engine in the notch must allow the two boxes to overlap there.
+The abstract's ``SIZE`` is the bounding box, and the L is given exactly by
+an ``OVERLAP`` polygon. Every layer that the block uses is obstructed over
+the two legs only. The notch carries no obstruction, pin or supply strap, so
+the DMA engine can be placed in it and routed over it, and the GDS holds no
+shape or instance of the block there. The kit's technology LEF has its
+``OVERLAP`` layer commented out, and a LEF reader without that layer drops
+the polygon with a warning, so the block counts as its whole box. A parent
+on this kit must therefore define a layer of type ``OVERLAP`` before it
+reads the abstract (in OpenROAD, ``odb::dbTechLayer_create`` on the
+technology).
+OpenROAD's ``check_placement`` does not test blocks against each other, so
+the parent compares the ``OVERLAP`` geometry of its blocks itself.
 
 The timing models are written from the routed layout with the ``func``
 constraints and without driving cells. The typical model uses the kit's
@@ -54,9 +61,72 @@ nothing but the netlist. The constraint files in the repository measure that
 arrival with a procedure of the sign-off command, so the parent uses the
 written-back files.
 
+The port budgets count from the clock arrival at one register inside the
+block, which the written-back constraints name and a timing model does not
+contain. A parent that times the block by its model adds that register's
+clock arrival to every input delay and subtracts it from every output delay.
+As in flat timing, the late arrival applies to input setup and output hold,
+and the early arrival to input hold and output setup. The model
+gives the clock tree as clock-tree-path arcs of its clock pins, so the
+parent's clocks must be propagated into it. Its arcs already hold the block's
+derates, and the parent must not derate the block again.
+
 The Python reference model (package ``poteau_model``) and its case folders go
 with the views. The model computes every output word bit for bit from a
 stream of passes.
+
+2.1 Hand-off check
+------------------
+
+``make handoff`` uses the views as a parent flow would and writes its results
+to ``build/handoff``. Its parts are listed below.
+
+=============  =================================================================  ==================================
+Part           Session                                                            Passes when
+=============  =================================================================  ==================================
+GDS notch      KLayout reads the final GDS and takes the notch from the die       No shape of the top cell and no
+               polygon of the final DEF                                           placed instance reaches into it
+Placement      OpenROAD reads the kit's technology and cell LEFs, the abstract,   ``check_placement`` passes and
+               the slow model and a stand-in DMA macro, sets a die 5 um larger    the two blocks' ``OVERLAP``
+               than the block, places the block at its origin and the stand-in    geometry does not overlap
+               at the notch's northeast corner, both found from the abstract
+Timing         One session at SS and one at FF on the timing model in a parent    Every port group's worst setup
+               whose ports carry the block's pin names, and one flat session      and hold slack is within the
+               at each corner on the routed database with its extracted           tolerance of flat timing
+               parasitics and the ``func`` constraints
+=============  =================================================================  ==================================
+
+The stand-in and the parent netlist are in ``tests/cases/handoff``. The
+stand-in is 90.5 by 63.5 um, which leaves about 1 um to the L on the west
+and south sides of the notch. The port groups are the inputs and the outputs
+of ``wgt_``, ``act_``, ``qry_``, ``m_axi_`` and ``s_axil_``. The flat session
+measures the early and late clock arrival at the budgets' register, and the
+model session applies them to the written-back budgets as described above.
+``build/handoff/handoff.rpt`` gives every slack of both sessions and their
+difference.
+
+The tolerance is 15 ps in either direction. On the signed-off layout the
+model was within 1.6 ps of flat timing on every input group and up to 9.2 ps
+optimistic on the output groups (SS, ``wgt_`` outputs, setup). The outputs
+are the paths on which the model replaces each register's own clock path by
+one clock-tree arc of the clock pin, and on which the pessimism of the clock
+path shared with the budgets' register cannot be removed. The tolerance
+covers this error with room for later layouts and stays below the 21 ps setup
+uncertainty, so a larger difference is reported as a fault of the model
+rather than absorbed by that margin. Applying the block's derates a second
+time moved the output groups by 11 to 22 ps at SS, and the largest of these
+exceeds the tolerance.
+
+``make handoff-fails`` shows that each part fails on a bad input, listed
+below.
+
+=============  ==============================================================================
+Part           Bad input
+=============  ==============================================================================
+GDS notch      The final GDS with a 1 um box on M1 added in the middle of the notch
+Placement      A stand-in 2 um wider and taller, which overlaps both legs by about 1 um
+Timing         A model report with the setup slack of the ``qry_`` outputs moved by 20 ps
+=============  ==============================================================================
 
 3 Clocks and resets
 ===================

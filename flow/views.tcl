@@ -117,25 +117,20 @@ if {$view eq "abstract"} {
     }
     set occupied [lmap {match layer} [regexp -all -inline {LAYER (\S+) ;} $body] {set layer}]
 
-    # The tool blocks the whole box. The L's two legs block only the layers
-    # that the block uses, and the notch, which is kept empty, blocks every
-    # routing and cut layer.
+    # The tool blocks the whole box. The L is given as OVERLAP geometry,
+    # and every layer that the block uses is blocked over the two legs only,
+    # so the notch stays free for the parent.
     set west_leg  [list $die_x0 $die_y0 $die_xn $die_y1]
     set south_leg [list $die_xn $die_y0 $die_x1 $die_yn]
-    set notch     [list $die_xn $die_yn $die_x1 $die_y1]
+    set corners   [list $die_x0 $die_y0  $die_x1 $die_y0  $die_x1 $die_yn \
+                        $die_xn $die_yn  $die_xn $die_y1  $die_x0 $die_y1]
 
-    set lines [list "  OBS"]
+    set lines [list "  OBS" "    LAYER OVERLAP ;" \
+                   [format "      POLYGON  %.3f %.3f  %.3f %.3f  %.3f %.3f  %.3f %.3f  %.3f %.3f  %.3f %.3f ;" {*}$corners]]
     foreach layer [[[ord::get_db] getTech] getLayers] {
-        set boxes {}
         if {[$layer getName] in $occupied} {
-            lappend boxes $west_leg $south_leg
-        }
-        if {[$layer getType] in {ROUTING CUT}} {
-            lappend boxes $notch
-        }
-        if {[llength $boxes] > 0} {
             lappend lines "    LAYER [$layer getName] ;"
-            foreach box $boxes {
+            foreach box [list $west_leg $south_leg] {
                 lappend lines [format "      RECT  %.3f %.3f %.3f %.3f ;" {*}$box]
             }
         }

@@ -1,0 +1,203 @@
+#==============================================================================
+# handoff_timing.tcl    Port-group slacks, flat or on the timing model
+#==============================================================================
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set view        [setting_from_env HANDOFF_VIEW flat]
+set corner      [setting_from_env HANDOFF_CORNER slow]
+set handoff_dir [setting_from_env HANDOFF_DIR $project_dir/build/handoff]
+set final_root  [setting_from_env FINAL_DIR $project_dir/build/final]/$design
+set views_root  [setting_from_env VIEWS_DIR $project_dir/build/views]/$design
+set report      $handoff_dir/$view.$corner.rpt
+set groups      {wgt_ act_ qry_ m_axi_ s_axil_}
+
+switch -- $corner {
+    slow    { set corner_libs $cell_libs }
+    fast    { set corner_libs $fast_libs }
+    default { error "handoff_timing: unknown corner $corner" }
+}
+if {$view ni {flat model}} {
+    error "handoff_timing: unknown view $view"
+}
+
+proc require {file} {
+    if {![file exists $file]} {
+        error "handoff_timing: missing $file"
+    }
+    return $file
+}
+
+file mkdir $handoff_dir
+file delete $report
+set_thread_count $threads
+
+foreach lib [concat $corner_libs $macro_libs] {
+    read_liberty [require $lib]
+}
+
+#------------------------------------------------------------------------------
+# Flat: routed block, extracted parasitics, mode constraints
+#------------------------------------------------------------------------------
+
+if {$view eq "flat"} {
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef [require $lef]
+    }
+    read_db [require $final_root.odb]
+    set clock_tree_built 1
+
+    # The parasitics go in first, because the constraints choose the
+    # register that the budgets count from on the timed clock tree.
+    read_spef [require $final_root.$corner.spef]
+    read_sdc $sdc_file
+
+    # Clock arrival at that register, early and late
+    set references {}
+    foreach clock {clk cfg_clk} {
+        set pin [lindex [at_mean_arrival $clock] end]
+        with_output_to_variable text {report_arrival -digits 3 $pin}
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "handoff_timing: no arrival of $clock at [get_full_name $pin]"
+        }
+        lappend references [list $clock $early $late [get_full_name $pin]]
+    }
+}
+
+#------------------------------------------------------------------------------
+# Model: the block's Liberty in a parent of its own
+#------------------------------------------------------------------------------
+
+# The parent's ports take the block's pin names, buses included.
+proc write_parent {master file} {
+    set scalars {}
+    set buses {}
+    set bits {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set direction [string tolower [$mterm getIoType]]
+        if {[regexp {^(.+)\[([0-9]+)\]$} [$mterm getName] -> name bit]} {
+            dict set buses $name $direction
+            dict lappend bits $name $bit
+        } else {
+            dict set scalars [$mterm getName] $direction
+        }
+    }
+    set declarations {}
+    set connections {}
+    dict for {name direction} $scalars {
+        lappend declarations "  $direction $name;"
+        lappend connections ".$name\($name\)"
+    }
+    dict for {name direction} $buses {
+        set range [lsort -integer [dict get $bits $name]]
+        lappend declarations "  $direction \[[lindex $range end]:[lindex $range 0]\] $name;"
+        lappend connections ".$name\($name\)"
+    }
+    set names [concat [dict keys $scalars] [dict keys $buses]]
+    set output [open $file w]
+    puts $output "module handoff_timing_parent ([join $names {, }]);"
+    puts $output [join $declarations \n]
+    puts $output "  [$master getName] u_block ([join $connections {, }]);"
+    puts $output "endmodule"
+    close $output
+}
+
+if {$view eq "model"} {
+    read_lef [require $tech_lef]
+    read_lef [require $views_root.lef]
+    read_liberty [require $views_root.$corner.lib]
+    write_parent [[ord::get_db] findMaster $design] $handoff_dir/parent.$corner.v
+    read_verilog $handoff_dir/parent.$corner.v
+    link_design handoff_timing_parent
+
+    # Clock arrival at the budgets' register, from the flat session
+    set flat_report [require $handoff_dir/flat.$corner.rpt]
+    set input [open $flat_report]
+    set references {}
+    foreach line [split [read $input] \n] {
+        if {[regexp {^reference\s+(\S+)\s+(\S+)\s+(\S+)} $line -> clock early late]} {
+            lappend references [list $clock $early $late]
+            dict set arrival $clock,early $early
+            dict set arrival $clock,late  $late
+        }
+    }
+    close $input
+    if {[llength $references] != 2} {
+        error "handoff_timing: $flat_report gives no clock arrival"
+    }
+
+    # The written-back constraints count every port budget from a register
+    # inside the block, which the model does not have. That register's clock
+    # arrival is added to input delays and taken from output delays instead.
+    # As in the flat session, the late arrival applies to input setup and
+    # output hold, and the early one to input hold and output setup. The
+    # clocks stay propagated, so the model's clock tree arcs give the latency
+    # at its clock pins. The derates are left out because the model's arcs
+    # already hold them, and applied again they take a further 11 to 22 ps
+    # from the output groups at SS.
+    set sdc_in [open [require $views_root.func.sdc]]
+    set sdc_out [open $handoff_dir/model.$corner.sdc w]
+    set moved 0
+    foreach line [split [read $sdc_in] \n] {
+        if {[regexp {^(current_design|set_timing_derate)\s} $line]} {
+            continue
+        }
+        if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) (.*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
+                 $line -> kind delay clock side options ports]} {
+            set edge [expr {($kind eq "input") == ($side eq "max") ? "late" : "early"}]
+            set shift [dict get $arrival $clock,$edge]
+            set delay [expr {$kind eq "input" ? $delay + $shift : $delay - $shift}]
+            set line [format "set_%s_delay %.3f -clock \[get_clocks {%s}\] -%s %s%s" $kind $delay $clock $side $options $ports]
+            incr moved
+        } elseif {[string match *reference_pin* $line]} {
+            error "handoff_timing: unparsed constraint: $line"
+        }
+        puts $sdc_out $line
+    }
+    close $sdc_in
+    close $sdc_out
+    if {$moved == 0} {
+        error "handoff_timing: no port budget in $views_root.func.sdc"
+    }
+    read_sdc $handoff_dir/model.$corner.sdc
+}
+
+#------------------------------------------------------------------------------
+# Worst slack of each port group
+#------------------------------------------------------------------------------
+
+proc worst_slack {ports direction delay} {
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    set worst ""
+    foreach path [find_timing_paths $option $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        return none
+    }
+    return [format %.2f $worst]
+}
+
+set output [open $report w]
+puts $output "# $view $corner"
+foreach reference $references {
+    puts $output [format "reference %-8s %8.2f %8.2f" {*}[lrange $reference 0 2]]
+}
+foreach prefix $groups {
+    foreach direction {input output} {
+        set ports [get_ports -quiet ${prefix}* -filter "direction == $direction"]
+        if {[llength $ports] == 0} {
+            error "handoff_timing: no $direction ports ${prefix}*"
+        }
+        puts $output [format "group %-8s %-6s %5d setup %8s hold %8s" $prefix $direction [llength $ports] \
+                          [worst_slack $ports $direction max] [worst_slack $ports $direction min]]
+    }
+}
+close $output
+puts "handoff_timing: $report"
