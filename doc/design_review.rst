@@ -7,6 +7,8 @@ Poteau-QKV Design Review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second set of cases was raised later from the same documents.
+Items E1 to E7 come from a review of the error reporting change, which worked
+its cases through the specification, the interface and the RTL.
 Each finding below gives the failing case, its severity, the fix that the
 specification now holds, and the testbench run (``+test=NAME``) or flow run
 that covers it.
@@ -107,3 +109,73 @@ that covers it.
      - ``CONTROL.RUN`` is cleared by the configuration reset, and each
        layer's first column waits for it.
      - ``cfg_reset``: no column is consumed until ``RUN`` is set again.
+   * - E1
+     - A ``wgt_last`` held one beat too long falls on header beat 0 of the
+       next layer's first pass. The beat is dropped, and the header is read
+       from the next two header beats and a weight beat, whose flag bits can
+       be 0. The layer start is missed, two layers share halves and the block
+       stops, while the interface promised that the next layer starts as
+       usual.
+     - High
+     - Every framing fault is taken as lost framing. Every output from the
+       faulty pass on is undefined until a core reset, the pass before it is
+       kept when the fault comes at least 78 edges later, and
+       ``STATUS.UNFRAMED`` holds until the core reset. A separate check of
+       misread flags was dropped, because its rules could not be made
+       complete at low cost.
+     - ``framing`` (fault on a header beat); ``errors`` (``FRAME_ERR``,
+       recovery by core reset and a correct layer after it); ``handover``
+       (spacing near the bound)
+   * - E2
+     - A spurious ``wgt_last`` at column 1,000 leaves the rest of the pass to
+       be framed as a new pass whose header is weight bytes. A first flag read
+       there makes column 0 wait for a vector that the source sends only after
+       this layer's results, so the block hangs before any check at the pass
+       end is reached.
+     - High
+     - As E1. ``FRAME_ERR`` and ``UNFRAMED`` are set at the faulty beat, before
+       any wait, and the recovery does not depend on the block reaching a
+       pass end.
+     - ``errors``
+   * - E3
+     - A misframed header allocates a spurious address key, so the next real
+       key is the third and ``KEY_ERR`` is set together with ``FRAME_ERR``.
+       The ``KEY_ERR`` outcome then claimed correct query words and KV data.
+     - Medium
+     - When ``FRAME_ERR`` or ``UNFRAMED`` is set with another bit, the
+       framing outcome applies, and KV entries from the fault's position on
+       are undefined in every layer.
+     - ``errors``
+   * - E4
+     - ``RUN`` survives the core reset, so after the documented recovery the
+       first layer starts at position 0 before ``POSITION`` and the state are
+       written, and it overwrites the KV entries of position 0.
+     - Medium
+     - The recovery clears ``RUN`` before the core reset and sets it after
+       ``POSITION``, the state and ``STATUS`` are written. The specification
+       says the same for every core reset.
+     - ``errors`` (recovery by core reset and a correct layer after it)
+   * - E5
+     - A misframed pass with a garbage layer index writes the KV slots of its
+       position in an earlier layer. Restarting at the faulty layer leaves
+       those slots wrong.
+     - Medium
+     - KV entries from the fault's position on are undefined in every layer,
+       and the recovery restarts the token from layer 0.
+     - ``errors``
+   * - E6
+     - A configuration reset clears ``STATUS`` while the core stays
+       misframed. ``STATUS`` then reads clean, and the stopped core raises no
+       further event.
+     - Low
+     - ``STATUS.UNFRAMED`` is a level kept in the core, cleared only by a
+       core reset, so it survives a configuration reset.
+     - ``errors`` (``UNFRAMED`` after a configuration reset)
+   * - E7
+     - A short first pass waits in the skid FIFO, so an event edge counted
+       from the acceptance of its last beat is wrong.
+     - Low
+     - The ``FRAME_ERR`` edge T counts from the edge at which the faulty beat
+       leaves the port register or the skid FIFO. ``KEY_ERR`` counts from its
+       pass boundary, and the ``STATUS`` and ``irq`` edges are given after T.
+     - ``errors`` (status and ``irq`` edges)

@@ -79,9 +79,10 @@ Offset    Name            Access  Reset        Fields
 ========  ==============  ======  ===========  ===============================================
 0x000     ``ID``          RO      see fields   7:0 ``LANES``, 11:8 header beats ``H``
 0x004     ``CONTROL``     RW      0            0 ``RUN``
-0x008     ``STATUS``      RW1C    0            0 ``FRAME_ERR``, 1 ``AXI_ERR`` (W1C),
-                                               2 ``STATE_VALID``, 3 ``CORE_RESET`` (RO)
-0x00C     ``IRQ_ENABLE``  RW      0            0 ``FRAME_ERR``, 1 ``AXI_ERR``
+0x008     ``STATUS``      RW1C    0            0 ``FRAME_ERR``, 1 ``AXI_ERR``, 4 ``KEY_ERR``
+                                               (W1C), 2 ``STATE_VALID``, 3 ``CORE_RESET``,
+                                               5 ``UNFRAMED`` (RO)
+0x00C     ``IRQ_ENABLE``  RW      0            0 ``FRAME_ERR``, 1 ``AXI_ERR``, 4 ``KEY_ERR``
 0x010     ``POSITION``    RW      0            15:0 position (core access). A write seeds the
                                                core's counter and sets ``STATE_VALID``, and a
                                                read returns the counter.
@@ -97,7 +98,9 @@ Offset    Name            Access  Reset        Fields
 
 A core access crosses into ``clk`` by a toggle handshake and waits for a
 cycle in which the datapath does not use the macro. Its response follows
-completion.
+completion. The ``STATUS`` bits and their events are described in section 8.
+``irq`` is high while a W1C bit of ``STATUS`` is set together with the
+``IRQ_ENABLE`` bit of the same position.
 
 3 Fixed counts
 ==============
@@ -144,9 +147,11 @@ the last beat (``H`` reads from ``ID``). The block takes one beat a cycle.
 while it drains, and during a core reset. The block takes the first beat after a core
 reset as header beat 0 of a layer's first pass.
 
-A beat counter checks every pass and sets ``STATUS.FRAME_ERR`` on a fault.
-The faults and their handling are listed below. The output words of a
-misframed pass are not defined.
+A beat counter checks every pass, and ``wgt_last`` is correct only on the
+weight beat of column 2,047. Every other placement is a framing fault, which
+sets ``STATUS.FRAME_ERR`` and ``STATUS.UNFRAMED``. The faults and their
+handling are listed below. Section 8.2 gives what stays correct after a fault
+and how the block recovers.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +165,7 @@ misframed pass are not defined.
      - The pass ends at that beat and is drained as a short pass.
    * - No ``wgt_last`` on the last weight beat
      - The pass ends there, and beats are dropped up to and including the
-       next ``wgt_last``.
+       next ``wgt_last``. A dropped beat is not checked.
 
 4.3 Activation stream
 ---------------------
@@ -243,9 +248,10 @@ addressed with the entry read then.
 
 A ``PAGE`` write therefore reaches only keys that are read after it is
 applied. A write whose response has been received before the boundary of a
-pass is applied before that pass's lookup. A layer may hold at most two keys,
-so at most one pass of a layer other than its last may carry the advance
-flag.
+pass is applied before that pass's lookup. The writer holds two keys for each
+staging half, so a layer may hold at most two keys, and at most one pass of a
+layer other than its last may carry the advance flag. A third key sets
+``STATUS.KEY_ERR`` (section 8.3).
 
 6 Requests that meet
 ====================
@@ -346,10 +352,14 @@ behaviour of every port under a core reset alone is given below.
    * - ``m_axi_bready``
      - Low from the first edge that samples ``rst_n`` low
      - High from edge R+1
-   * - ``m_axi_awaddr``, ``m_axi_awcache``, ``m_axi_awprot``,
-       ``m_axi_wdata``, ``m_axi_wstrb``
+   * - ``m_axi_awaddr``, ``m_axi_wdata``, ``m_axi_wstrb``
      - Not defined
      - Not defined while the channel's valid is low
+   * - ``m_axi_awcache``, ``m_axi_awprot``
+     - 3 and 0, the reset value of ``KV_ATTR``, from the second edge that
+       samples ``rst_n`` low
+     - 3 and 0 until the first KV write, then not defined while
+       ``m_axi_awvalid`` is low
    * - ``m_axi_awlen``, ``m_axi_awsize``, ``m_axi_awburst``, ``m_axi_wlast``
      - Constant
      - Constant
@@ -370,7 +380,10 @@ The system resets both stream sources, the query receiver and its side of
 ``m_axi`` with ``rst_n``. An access to a core resource completes with SLVERR
 while the registered core reset is high, and so does one already in flight
 when it rises. Such a read returns 0 and such a write is not applied. The
-core reset clears the position and ``STATE_VALID`` and keeps every table.
+core reset clears the position, ``STATE_VALID`` and ``UNFRAMED`` and keeps
+every table. It keeps the W1C bits of ``STATUS``, but an event whose toggle
+changes less than two ``clk`` cycles before the registered core reset rises
+can be lost.
 
 7.2 Configuration reset alone
 -----------------------------
@@ -415,8 +428,9 @@ below.
 
 A table, page or position access that had reached the core when the
 configuration reset asserted is applied whole or not at all, and software
-repeats it. An ``AXI_ERR`` or ``FRAME_ERR`` event in flight is lost with the
-status bits.
+repeats it. A status event in flight is lost with the W1C bits.
+``UNFRAMED`` belongs to the core and is kept, so after a configuration reset
+it still shows that the core needs a core reset.
 
 7.3 First access after a reset
 ------------------------------
@@ -427,3 +441,176 @@ access from the idle slave, and it completes normally. After a core reset, an
 access to a core resource presented in the first ``cfg_clk`` cycle after
 edge R reaches the core after the registered reset has fallen, and it
 completes with OKAY. A local register access is unaffected by a core reset.
+
+8 Error reporting
+=================
+
+8.1 Status bits
+---------------
+
+The block reports three kinds of error in sticky W1C bits of ``STATUS`` and
+keeps a level for a framing fault in the core. A legal stream whose write
+responses are OKAY sets none of them. The bits and the ``clk`` edge T of each
+event are listed below. Edges are counted from the boundary of the pass
+named, as in section 3.
+
+=====  ==============  ============================================  ======================================
+Bit    Name            Set by                                        Edge T
+=====  ==============  ============================================  ======================================
+0      ``FRAME_ERR``   A framing fault (section 4.2)                 The edge at which the faulty beat
+                                                                     leaves the port register or the skid
+                                                                     FIFO. For a missing ``wgt_last`` the
+                                                                     faulty beat is that of column 2,047.
+1      ``AXI_ERR``     A write response of SLVERR or DECERR          The edge after the response, or two
+                                                                     edges after the toggle of an earlier
+                                                                     error
+4      ``KEY_ERR``     A third address key in one staging half       Edge ``31 + 16g`` of the pass that
+                       (section 8.3)                                 brings the third key, ``g`` being its
+                                                                     first key or value group
+5      ``UNFRAMED``    A framing fault. Cleared only by a core       The ``FRAME_ERR`` edge T
+                       reset.
+=====  ==============  ============================================  ======================================
+
+Each event source in the ``clk`` domain changes a toggle at edge T. The
+configuration side sets the W1C bit at the first ``cfg_clk`` edge after T,
+which is ``clk`` edge T+1 or T+2. When the ``IRQ_ENABLE`` bit of the same
+position is set, ``irq`` rises at the next ``cfg_clk`` edge (T+3 or T+4). On
+the flow path a beat leaves the port register at edge 1 after its acceptance,
+so ``FRAME_ERR`` is set at edge 2 or 3 after the faulty beat is accepted and
+``irq`` rises at edge 4 or 5. Writing 1 to a W1C bit clears it, and an event
+in the same ``cfg_clk`` cycle as the clear wins (section 6). Faults in
+consecutive ``clk`` cycles, such as ``wgt_last`` on several header beats in a
+row, may set ``FRAME_ERR`` only once between them, but they never leave it
+clear.
+
+``UNFRAMED`` is a level kept in the ``clk`` domain. It is set at edge T of
+every framing fault, so a read that captures ``STATUS`` at a later edge
+returns 1. It is cleared from the second edge that samples ``rst_n`` low.
+Neither a W1C write nor a configuration reset clears it, and it raises no
+interrupt.
+
+8.2 Framing fault
+-----------------
+
+After a framing fault the beat count no longer matches the stream. The next
+header can be read from weight beats, and its scales, descriptors, layer index
+and flags are then arbitrary. The flags decide where the block's layers start
+and end, which activation, query and staging halves they use and when the
+position advances, so the block's layers no longer follow the stream's. A pass
+that ends soon after the previous boundary also replaces the descriptors,
+flags and half of the pass still in the drain, and it can cut a position
+advance short. None of this returns to order without a core reset.
+
+The faulty pass is the first pass that the intake closes at or after the
+faulty beat. For a ``wgt_last`` on a header beat it is the pass framed after
+the dropped beat. Its end is the edge at which its closing beat leaves the
+port register or the skid FIFO, and the same edge of the previous pass's last
+beat is that pass's end. On the flow path the distance between the two ends
+equals the distance between the boundaries. What a framing fault leaves
+correct is listed below.
+
+* The query words and KV writes of every pass that the intake closed before
+  the faulty pass, addresses included. They are delivered while the receivers
+  accept them. The pass just before the faulty pass is an exception when the
+  faulty pass ends fewer than B edges after it (see below).
+* The KV entries of every position before the one at which the faulty pass's
+  layer started, in every layer.
+* The step tables, ``PAGE``, ``KV_ATTR``, ``CONTROL`` and ``IRQ_ENABLE``.
+
+The bound B is given below for a pass without and with the advance flag. It
+was measured on the RTL at 64 lanes by ending the faulty pass early at every
+distance from ``H`` + 1 to 320 edges, in the same layer and as the next
+layer's first pass. It is the first distance at and beyond which every query
+word and KV write of the earlier pass was correct. The last word of the
+earlier pass is written at its edge ``31 + 16(G-1)``, and the next pass takes
+the drain one edge after its own boundary, which gives ``14 + 16G``. The other
+lane counts were not simulated. The advance flag does not change B, because the advance writes no
+output word. A faulty pass inside the advance cuts it short, which leaves the
+position and the cosine-sine state undefined as above.
+
+===============================================  ============  ==========
+Pass before the faulty pass                      B             64 lanes
+===============================================  ============  ==========
+Without the advance flag (``B_plain``)           ``14 + 16G``  78
+With the advance flag (``B_adv``)                ``14 + 16G``  78
+===============================================  ============  ==========
+
+From the faulty pass on, every other output is undefined until the core
+reset. This covers the query words and ``qry_last``, the KV writes with their
+addresses and attributes, the position, the cosine-sine state and which layers
+start and end. The block may stop taking weight or activation beats. The KV
+entries from the position at which the faulty pass's layer started onward are
+undefined in every layer. The writes reach only the addresses that the
+Poteau-QKV Block Specification, section 4.5, gives for these positions, with
+any layer index from 0 to 63.
+
+Between a framing fault and the core reset, software reads and clears
+``STATUS`` and writes ``CONTROL`` but makes no access to ``POSITION``, the
+state and step tables or ``PAGE``. Such an access can wait until the core
+reset, which completes it with SLVERR, and every later access waits behind
+it. The recovery is the sequence below.
+
+#. Write 0 to ``CONTROL.RUN``. ``RUN`` survives the core reset, and the first
+   layer would otherwise start with position 0 before step 3.
+#. Apply a core reset together with the stream sources, the query receiver
+   and the AXI side (section 7.1).
+#. Write ``POSITION`` with the position of the token that holds the fault.
+#. Seed ``STATE_COS`` and ``STATE_SIN`` for that position.
+#. Write 1 to every set W1C bit of ``STATUS``.
+#. Write 1 to ``CONTROL.RUN``.
+
+The sources restart that token from layer 0, with pass 0 and vector 0, and
+every layer from then on is correct. The step tables, ``PAGE``, ``KV_ATTR``
+and ``IRQ_ENABLE`` survive the core reset. Software applies the same sequence
+whenever it reads ``UNFRAMED`` as 1, for example after a configuration reset
+has cleared ``FRAME_ERR``.
+
+8.3 Third address key
+---------------------
+
+``KEY_ERR`` is set when the first KV word of a pass with a new key
+(section 5) is staged while its staging half already holds two keys of the
+layer. A key is compared with the last key of the half only, so a return to
+an earlier key counts as a new one. The third key takes the place of the
+second, and a word of the second key that is fetched from staging after that
+is addressed from the first key. The half's keys are cleared with its last
+write response, so the next layer in that half starts without any.
+
+While ``FRAME_ERR`` and ``UNFRAMED`` are clear, a third key spoils only the
+addresses of its own layer's KV writes. The addresses and attributes of that
+layer's KV writes from its third key on, and the KV entries that they should
+have written, are undefined. A write of the second key that has not been
+accepted on AW by the boundary of the pass that brings the third key is
+undefined in the same way, and it can overwrite an entry of the first key.
+The query words, the data of every KV write, the other keys' writes and every
+later layer stay correct, and no reset is needed.
+
+8.4 Outcome and recovery
+------------------------
+
+The outcome of each error is summarized below. When ``FRAME_ERR`` or
+``UNFRAMED`` is set together with another bit, the ``FRAME_ERR`` row applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Bit
+     - Correct
+     - Not defined
+     - Recovery
+   * - ``FRAME_ERR``
+     - Passes closed before the faulty pass, within the bound B, and KV
+       entries of earlier positions (section 8.2)
+     - Every other output, the position and the cosine-sine state until the
+       core reset, and the KV entries of the fault's position and later ones
+     - Core reset in the sequence of section 8.2
+   * - ``KEY_ERR``
+     - Query words, KV data, the other keys' writes and every later layer
+     - Addresses and attributes of the layer's writes from its third key on
+       (section 8.3)
+     - None
+   * - ``AXI_ERR``
+     - Everything but the failed write
+     - The memory words of the failed write, which is not repeated
+     - None

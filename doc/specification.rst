@@ -46,7 +46,8 @@ a wrapper.
 Module                 Contents
 =====================  ==========================================================
 ``qkv_weight_intake``  Port register, skid FIFO (two ``fakeram7_64x256``), beat
-                       counter, framing check, header capture, distribution root
+                       counter, framing check and ``UNFRAMED`` level, header
+                       capture, distribution root
 ``qkv_act_buffer``     Activation ping-pong (two ``fakeram_256x64``), 128-to-64-bit
                        loader, byte sequencer, broadcast root
 ``qkv_lane_group``     16 lanes, group copies of weights and broadcast, shadow
@@ -59,7 +60,7 @@ Module                 Contents
                        ``fakeram7_64x21``), table access port for configuration
 ``qkv_query_out``      Query ping-pong (two ``fakeram_256x64``), stream reader
 ``qkv_kv_writer``      KV staging (two ``fakeram7_128x64``), page table
-                       (``fakeram7_256x32``), AXI4 write master
+                       (``fakeram7_256x32``), AXI4 write master, key check
 ``qkv_config``         AXI4-Lite slave on ``cfg_clk``, registers, status, table
                        access requests into the core
 ``qkv_sram_*``         One wrapper for each macro type
@@ -319,6 +320,13 @@ edge 2, so it carries the advanced position. The first query word and the
 first KV write follow each pass at counts given in the Poteau-QKV Interface,
 section 3.
 
+The drain holds one pass at a time and takes the next pass's descriptors,
+flags and half at edge 1 of that pass. A legal stream leaves it more than
+1,800 edges to spare. A pass closed much sooner can only be a short pass
+after a framing fault, and the drain then restarts on it and spoils the pass
+still in its stages. The Poteau-QKV Interface, section 8.2, gives the
+distance below which this happens.
+
 6 Weight intake and layer start
 ===============================
 
@@ -361,6 +369,17 @@ A header beat fills one capture register, and the scales are then written
 into the scale bank of the pass, one lane a cycle. Pass ``n`` after a core
 reset uses bank ``n mod 2``, so a header never writes the bank that the
 drain of the previous pass reads.
+
+The beat counter ends a pass at its ``wgt_last`` or at column 2,047,
+whichever comes first, so the activation sequencer and the drain stay in step
+with the counter. A beat whose ``wgt_last`` disagrees with the count is a
+framing fault. After one, a header can be read from weight beats, and its
+flags can start or end layers and advance the position where the stream does
+not. The intake therefore sets a level, ``UNFRAMED``, at every framing fault,
+and only a core reset clears it. It also raises a ``FRAME_ERR`` event, which
+it holds back in the cycle after a toggle so that faults in consecutive
+cycles cannot cancel in the configuration domain. The rules, and what each
+fault leaves correct, are given in the Poteau-QKV Interface, section 8.
 
 7 Position
 ==========
@@ -444,11 +463,11 @@ Table, page and position access request       ``cfg_clk`` to  Toggle, fields hel
                                               ``clk``
 Access acknowledge and read data              ``clk`` to      Toggle, data held until the next access
                                               ``cfg_clk``
-``FRAME_ERR`` and ``AXI_ERR`` events          ``clk`` to      Toggle, each value held at least 2 ``clk``
-                                              ``cfg_clk``     cycles
+Status events (``FRAME_ERR``, ``AXI_ERR``,    ``clk`` to      Toggle, each value held at least 2 ``clk``
+``KEY_ERR``)                                  ``cfg_clk``     cycles
 ``RUN`` and ``KV_ATTR``                       ``cfg_clk`` to  Level, sampled at a layer's first column
                                               ``clk``
-``STATE_VALID`` and the core reset            ``clk`` to      Level
+``STATE_VALID``, ``UNFRAMED``, core reset     ``clk`` to      Level
                                               ``cfg_clk``
 Configuration reset                           ``cfg_clk`` to  Level
                                               ``clk``
@@ -457,10 +476,11 @@ Configuration reset                           ``cfg_clk`` to  Level
 Commands and events use toggles because a one-cycle ``clk`` pulse can fall
 between two ``cfg_clk`` edges, and a one-cycle ``cfg_clk`` pulse lasts two
 ``clk`` cycles and would be taken twice. Two events inside one ``cfg_clk``
-period would cancel, so the KV writer holds its error toggle for two ``clk``
-cycles and raises a later error two cycles after the first. Both ends of
-every handshake are cleared by either reset, which is possible because the
-clocks are synchronous.
+period would cancel, so every event toggle holds each value for at least two
+``clk`` cycles. The KV writer raises a later write error two cycles after the
+first. The intake and the key check merge an event in the cycle after their
+last toggle into that toggle, because their bits are sticky. Both ends of every handshake are cleared by either
+reset, which is possible because the clocks are synchronous.
 
 10 Resets
 =========
@@ -479,12 +499,13 @@ the pending work. What each reset does on its own is given below.
 Reset alone        Clears                                              Keeps
 =================  ==================================================  ==============================================
 Core               Pass, layer and stream state, skid FIFO and half    Contents of all 15 macros (state, step and
-                   flags, position and ``STATE_VALID``, pending        page tables included), configuration
-                   table accesses, page lookups, outstanding write     registers, ``STATUS`` error bits, ``irq``
-                   count, the core end of every handshake
+                   flags, position, ``STATE_VALID`` and ``UNFRAMED``,  page tables included), configuration
+                   pending table accesses, page lookups, outstanding   registers, W1C bits of ``STATUS``, ``irq``
+                   write count, the core end of every handshake
 Configuration      ``RUN``, ``IRQ_ENABLE``, ``KV_ATTR`` (to its reset  The core datapath and the layer in progress,
-                   value), ``STATUS`` error bits, ``irq``, the slave   the layer's own ``KV_ATTR`` copy, the
-                   state, both ends of every handshake                 position, the contents of all macros
+                   value), W1C bits of ``STATUS``, ``irq``, the slave  the layer's own ``KV_ATTR`` copy, the
+                   state, both ends of every handshake                 position, ``UNFRAMED``, the contents of all
+                                                                       macros
 =================  ==================================================  ==============================================
 
 The system resets both stream sources, the query receiver and its side of
@@ -492,7 +513,9 @@ The system resets both stream sources, the query receiver and its side of
 first header beat of a layer's first pass, and the first activation beat
 starts vector 0. Because a core reset can cut a position advance short,
 software writes ``POSITION`` and seeds the cosine-sine state after every
-core reset. A ``POSITION`` write sets ``STATE_VALID`` again.
+core reset. A ``POSITION`` write sets ``STATE_VALID`` again. ``RUN`` survives
+the core reset, so software clears it before the reset and sets it after
+these writes, to keep the first layer from starting without them.
 
 While the registered core reset is high, configuration accesses to core
 resources (``POSITION``, the state and step tables and ``PAGE``) complete

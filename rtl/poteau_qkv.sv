@@ -134,6 +134,7 @@ module poteau_qkv #(
   logic                   layer_start;
   logic                   layer_parity;
   logic                   frame_err_tgl;
+  logic                   unframed;
 
   logic [2:0]             pair_sel;
   logic [GROUPS*56-1:0]   gather_pair;
@@ -197,6 +198,7 @@ module poteau_qkv #(
   logic                   page_done;
   logic [27:0]            page_rdata;
   logic                   axi_err_tgl;
+  logic                   key_err_tgl;
 
   // ---------------------------------------------------------------------------
   // Weight intake
@@ -237,7 +239,8 @@ module poteau_qkv #(
     .scale_wr_data   (scale_wr_data),
     .layer_start     (layer_start),
     .layer_parity    (layer_parity),
-    .frame_err_tgl   (frame_err_tgl)
+    .frame_err_tgl   (frame_err_tgl),
+    .unframed        (unframed)
   );
 
   // ---------------------------------------------------------------------------
@@ -443,6 +446,7 @@ module poteau_qkv #(
     .page_done         (page_done),
     .page_rdata        (page_rdata),
     .axi_err_tgl       (axi_err_tgl),
+    .key_err_tgl       (key_err_tgl),
     .m_axi_awvalid     (m_axi_awvalid),
     .m_axi_awready     (m_axi_awready),
     .m_axi_awaddr      (m_axi_awaddr),
@@ -501,7 +505,9 @@ module poteau_qkv #(
     .tab_rdata      (tab_rdata),
     .frame_err_tgl  (frame_err_tgl),
     .axi_err_tgl    (axi_err_tgl),
-    .state_valid    (state_valid)
+    .key_err_tgl    (key_err_tgl),
+    .state_valid    (state_valid),
+    .unframed       (unframed)
   );
 
 endmodule

@@ -43,7 +43,9 @@ module qkv_config #(
 
   input  logic        frame_err_tgl,
   input  logic        axi_err_tgl,
-  input  logic        state_valid
+  input  logic        key_err_tgl,
+  input  logic        state_valid,
+  input  logic        unframed
 );
 
   localparam logic [3:0]  HEADER_BEATS = (LANES == 32) ? 4'd2 : 4'd3;
@@ -81,17 +83,19 @@ module qkv_config #(
   logic        register_write;
   logic        register_clk;
   logic        run;
-  logic [1:0]  irq_enable;
+  logic [2:0]  irq_enable;
   logic [3:0]  kv_cache;
   logic [2:0]  kv_prot;
   logic [4:0]  layer_shift;
 
   logic        frame_seen;
   logic        axi_seen;
+  logic        key_seen;
   logic        frame_event;
   logic        axi_event;
+  logic        key_event;
   logic        status_clear;
-  logic [1:0]  status_error;
+  logic [2:0]  status_error;
 
   logic        slave_error;
   logic [27:0] read_data;
@@ -247,10 +251,11 @@ module qkv_config #(
       local_rdata[0] = run;
     end
     if (map_status) begin
-      local_rdata[3:0] = {core_rst, state_valid, status_error};
+      local_rdata[5:0] = {unframed, status_error[2], core_rst, state_valid, status_error[1:0]};
     end
     if (map_irq_enable) begin
-      local_rdata[1:0] = irq_enable;
+      local_rdata[1:0] = irq_enable[1:0];
+      local_rdata[4]   = irq_enable[2];
     end
     if (map_kv_attr) begin
       local_rdata[3:0]   = kv_cache;
@@ -330,7 +335,7 @@ module qkv_config #(
         run <= access_data[0];
       end
       if (map_irq_enable) begin
-        irq_enable <= access_data[1:0];
+        irq_enable <= {access_data[4], access_data[1:0]};
       end
       if (map_kv_attr) begin
         kv_cache    <= access_data[3:0];
@@ -352,14 +357,17 @@ module qkv_config #(
     if (cfg_rst || core_rst) begin
       frame_seen <= 1'b0;
       axi_seen   <= 1'b0;
+      key_seen   <= 1'b0;
     end else begin
       frame_seen <= frame_err_tgl;
       axi_seen   <= axi_err_tgl;
+      key_seen   <= key_err_tgl;
     end
   end
 
   assign frame_event  = (frame_err_tgl != frame_seen) && !core_rst;
   assign axi_event    = (axi_err_tgl != axi_seen) && !core_rst;
+  assign key_event    = (key_err_tgl != key_seen) && !core_rst;
   assign status_clear = (state == DECODE) && access_write && map_status;
 
   // A status event wins over a clear in the same cycle.
@@ -376,6 +384,11 @@ module qkv_config #(
         status_error[1] <= 1'b1;
       end else if (status_clear && access_data[1]) begin
         status_error[1] <= 1'b0;
+      end
+      if (key_event) begin
+        status_error[2] <= 1'b1;
+      end else if (status_clear && access_data[4]) begin
+        status_error[2] <= 1'b0;
       end
     end
   end

@@ -34,6 +34,7 @@ module qkv_kv_writer (
   output logic [27:0]  page_rdata,
 
   output logic         axi_err_tgl,
+  output logic         key_err_tgl,
 
   output logic         m_axi_awvalid,
   input  logic         m_axi_awready,
@@ -175,6 +176,8 @@ module qkv_kv_writer (
   logic        response_finish;
   logic        error_pending;
   logic        error_recent;
+  logic        key_fault;
+  logic        key_recent;
 
   // ==========================================================================
   // Pass key and address records
@@ -541,7 +544,17 @@ module qkv_kv_writer (
   for (genvar e = 0; e < 2; e++) begin : g_aw_entry
     always_ff @(posedge clk) begin
       if (word_valid && (entry_tail == e[0])) begin
-        aw_entry_addr[e]  <= word_addr;
+        aw_entry_addr[e] <= word_addr;
+      end
+    end
+
+    // Reset to the KV_ATTR reset value, so the ports are known before the
+    // first write.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        aw_entry_cache[e] <= 4'd3;
+        aw_entry_prot[e]  <= 3'd0;
+      end else if (word_valid && (entry_tail == e[0])) begin
         aw_entry_cache[e] <= word_attr[3:0];
         aw_entry_prot[e]  <= word_attr[6:4];
       end
@@ -685,6 +698,32 @@ module qkv_kv_writer (
         error_recent  <= 1'b1;
       end else if (response && m_axi_bresp[1]) begin
         error_pending <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Third key
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_fault <= 1'b0;
+    end else begin
+      key_fault <= allocate && latest_index;
+    end
+  end
+
+  // A pass closed inside the previous drain can allocate in two consecutive
+  // cycles. The second is merged into the first toggle, so they cannot cancel.
+  always_ff @(posedge clk) begin
+    if (rst || cfg_rst) begin
+      key_err_tgl <= 1'b0;
+      key_recent  <= 1'b0;
+    end else begin
+      key_recent <= key_fault && !key_recent;
+      if (key_fault && !key_recent) begin
+        key_err_tgl <= !key_err_tgl;
       end
     end
   end

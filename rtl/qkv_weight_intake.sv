@@ -50,7 +50,8 @@ module qkv_weight_intake #(
   // Layer and status
   output logic                     layer_start,
   output logic                     layer_parity,
-  output logic                     frame_err_tgl
+  output logic                     frame_err_tgl,
+  output logic                     unframed
 );
 
   localparam int GROUPS       = LANES / 16;
@@ -186,12 +187,31 @@ module qkv_weight_intake #(
     end
   end
 
+  // Faults can come in consecutive cycles (wgt_last on every header beat),
+  // and toggles one cycle apart would cancel on cfg_clk. A fault in the cycle
+  // after a toggle is therefore merged into it.
+  logic frame_recent;
+
   always_ff @(posedge clk) begin
     if (status_rst) begin
       frame_err_tgl <= 1'b0;
+      frame_recent  <= 1'b0;
+    end
+    else begin
+      frame_recent <= frame_error & ~frame_recent;
+      if (frame_error & ~frame_recent) begin
+        frame_err_tgl <= ~frame_err_tgl;
+      end
+    end
+  end
+
+  // Framing lost until the core reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unframed <= 1'b0;
     end
     else if (frame_error) begin
-      frame_err_tgl <= ~frame_err_tgl;
+      unframed <= 1'b1;
     end
   end
 
