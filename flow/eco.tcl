@@ -72,51 +72,38 @@ proc connections {} {
     return $nets
 }
 
-# Register pins that an input port reaches through buffers alone
-proc port_registers {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^BUF} $master]} {
-            lappend pins {*}[port_registers [[$inst findITerm Y] getNet]]
-        } elseif {[is_flop $master]} {
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $pins
-}
-
 # Input port paths get a hold margin of their own. Their reference is the
 # registers' mean clock arrival, and a port register clocked after that mean
 # kept 5 ps in the flow but 1.7 ps in the first closure's sign-off. A port path
 # has setup to spare, so delay buffers before the port register cost nothing.
-# The scan enable is held constant in both modes.
-proc port_pins {} {
-    set pins {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"
-            || [$bterm getName] eq $::scan_enable_port} {
-            continue
+# The ends are found by timing, so that a register behind an enable mux
+# counts too. The scan enable is held constant in both modes.
+proc port_inputs {} {
+    set ports {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ne $::scan_enable_port} {
+            lappend ports $port
         }
-        lappend pins {*}[port_registers $net]
     }
-    return $pins
+    return $ports
 }
 
-proc port_hold_misses {pins} {
-    set misses 0
-    foreach name $pins {
-        set slack [get_property [get_pins $name] slack_min]
-        if {$slack ne "" && $slack < $::port_hold_margin} {
-            incr misses
-        }
+# Register pins whose worst hold path from an input port is under the margin
+proc port_hold_ends {{to {}}} {
+    set options [list -from [port_inputs] -path_delay min -slack_max $::port_hold_margin \
+                     -group_path_count 100000 -endpoint_path_count 1]
+    if {$to ne ""} {
+        lappend options -to $to
     }
-    return $misses
+    set ends {}
+    foreach path [find_timing_paths {*}$options] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set ends [get_full_name $pin] [get_property $path slack]
+    }
+    return $ends
 }
 
 #------------------------------------------------------------------------------
@@ -131,9 +118,9 @@ elapsed "extraction"
 set cells_before [instances]
 set nets_before  [connections]
 
-set port_registers [port_pins]
-set port_misses [port_hold_misses $port_registers]
-puts "eco: $port_misses of [llength $port_registers] port register pins under $port_hold_margin ps of hold"
+set port_ends [port_hold_ends]
+set port_misses [dict size $port_ends]
+puts "eco: $port_misses register pins under $port_hold_margin ps of hold from an input port"
 
 #------------------------------------------------------------------------------
 # Repair
@@ -171,10 +158,9 @@ if {$hold_miss} {
 }
 
 set port_buffers 0
-foreach name $port_registers {
+foreach name [dict keys $port_ends] {
     for {set step 0} {$step < $port_hold_steps} {incr step} {
-        set slack [get_property [get_pins $name] slack_min]
-        if {$slack eq "" || $slack >= $port_hold_margin} {
+        if {[dict size [port_hold_ends [get_pins $name]]] == 0} {
             break
         }
         insert_buffer -buffer_cell $port_hold_buffer -load_pins [list $name] \
@@ -329,7 +315,7 @@ puts $report [format "%-22s %10d" resized  [llength $resized]]
 puts $report [format "%-22s %10d" moved    [llength $moved]]
 puts $report [format "%-22s %10d" rerouted_nets $rerouted]
 puts $report [format "%-22s %10d" port_hold_buffers $port_buffers]
-puts $report [format "%-22s %10d" port_hold_misses_after [port_hold_misses $port_registers]]
+puts $report [format "%-22s %10d" port_hold_misses_after [dict size [port_hold_ends]]]
 puts $report ""
 close $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report_file
