@@ -38,10 +38,10 @@ PIN_RULES = [
 ]
 
 SETTINGS = {
-    "start_utilization":  float,
-    "aspect_ratio":       float,
-    "notch_width_share":  float,
-    "notch_height_share": float,
+    "box_width":          float,
+    "box_height":         float,
+    "notch_width":        float,
+    "notch_height":       float,
     "core_margin":        float,
     "pin_channel":        float,
     "signal_layers":      str,
@@ -145,10 +145,10 @@ def check_outline(outline, units, settings, findings):
     for name, (value, target) in figures.items():
         findings.check(abs(value / target - 1) <= SHAPE_TOLERANCE,
                        "%s %.4f, target %.4f" % (name, value, target))
-    for key, target in (("aspect_ratio", ASPECT_RATIO), ("notch_width_share", NOTCH_WIDTH_SHARE),
-                        ("notch_height_share", NOTCH_HEIGHT_SHARE),
-                        ("start_utilization", START_UTILIZATION)):
-        findings.check(settings[key] == target, "setting %s is %s, target %s" % (key, settings[key], target))
+    for key, value in (("box_width", width), ("box_height", height), ("notch_width", notch_width),
+                       ("notch_height", notch_height)):
+        findings.check(abs(value - settings[key]) < 0.0005,
+                       "%s %.3f um, frozen outline %.3f um" % (key, value, settings[key]))
     print("outline: W %.3f um, H %.3f um, notch %.3f x %.3f um" % (width, height, notch_width, notch_height))
     return width, height
 

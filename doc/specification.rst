@@ -609,12 +609,13 @@ sites). With a notch of a W by b H, the core area of the L is
 
 ``A = (1 - a*b) / 1.6 * W^2 - 2*m*(1 + 1/1.6)*W + 4*m^2``
 
-The floorplan stage sets A to the cell and macro area over the starting
-utilization of 63%, solves for W, and snaps the core corners to sites and
-rows. Flip-flops are counted at the size of their scan twins, so the outline
-holds the scan netlist. The outline was fixed at RTL freeze from the netlist
-of commit ``936c3f2`` (floorplan report). The table below gives it beside the
-trial netlist's.
+A was set to the cell and macro area over a starting utilization of 63%,
+with flip-flops counted at the size of their scan twins, and the core corners
+were snapped to sites and rows. The outline was fixed so at RTL freeze from
+the netlist of commit ``936c3f2`` (floorplan report), and the floorplan stage
+now reads the frozen box and notch from its settings. A later netlist changes
+only the utilization. The table below gives the outline beside the trial
+netlist's.
 
 ==========================  ====================  ====================
 Quantity                    Trial netlist         RTL freeze

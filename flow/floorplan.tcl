@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 #------------------------------------------------------------------------------
 
 # Flip-flops are counted at the size of their scan twins, which take their
-# place once the outline stands, so that the outline holds the scan netlist.
+# place once the outline stands, so that the utilization holds scan.
 set cell_area  0.0
 set macro_area 0.0
 set flop_count 0
@@ -50,17 +50,6 @@ if {abs($macro_area - $expected_macro_area) > 1.0} {
 # Outline
 #------------------------------------------------------------------------------
 
-# Core area of the L with box width W, box height W/r, margin m and a notch
-# of a*W by b*H:  (1 - a*b)/r * W^2 - 2*m*(1 + 1/r) * W + 4*m^2
-set target_core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set m  $core_margin
-set r  $aspect_ratio
-set k2 [expr {(1.0 - $notch_width_share * $notch_height_share) / $r}]
-set k1 [expr {2.0 * $m * (1.0 + 1.0 / $r)}]
-set k0 [expr {4.0 * $m * $m - $target_core_area}]
-set box_width  [expr {($k1 + sqrt($k1 * $k1 - 4.0 * $k2 * $k0)) / (2.0 * $k2)}]
-set box_height [expr {$box_width / $r}]
-
 foreach lib [$db getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} {
@@ -70,22 +59,30 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-proc snap {value step} {
-    return [expr {round($value / $step) * $step}]
+# The outline stays as frozen while the netlist changes, so its corners
+# must still lie on the site and row grid.
+proc on_grid {value step} {
+    return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
 }
 
-# Core corners, snapped to sites and rows
+set m $core_margin
+set die_x1 $box_width
+set die_y1 $box_height
+set die_xn [expr {$box_width - $notch_width}]
+set die_yn [expr {$box_height - $notch_height}]
+
 set core_x0 $m
 set core_y0 $m
-set core_x1 [expr {$m + [snap [expr {$box_width - 2 * $m}] $site_width]}]
-set core_y1 [expr {$m + [snap [expr {$box_height - 2 * $m}] $row_height]}]
-set core_xn [expr {$m + [snap [expr {(1.0 - $notch_width_share) * $box_width - 2 * $m}] $site_width]}]
-set core_yn [expr {$m + [snap [expr {(1.0 - $notch_height_share) * $box_height - 2 * $m}] $row_height]}]
-
-set die_x1 [expr {$core_x1 + $m}]
-set die_y1 [expr {$core_y1 + $m}]
-set die_xn [expr {$core_xn + $m}]
-set die_yn [expr {$core_yn + $m}]
+set core_x1 [expr {$die_x1 - $m}]
+set core_y1 [expr {$die_y1 - $m}]
+set core_xn [expr {$die_xn - $m}]
+set core_yn [expr {$die_yn - $m}]
+foreach {name value step} [list x1 $core_x1 $site_width y1 $core_y1 $row_height \
+                               xn $core_xn $site_width yn $core_yn $row_height] {
+    if {![on_grid [expr {$value - $m}] $step]} {
+        error "floorplan: core corner $name at $value um is off the grid of $step um"
+    }
+}
 
 set die_polygon  [list 0 0 $die_x1 0 $die_x1 $die_yn $die_xn $die_yn $die_xn $die_y1 0 $die_y1]
 set core_polygon [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $core_yn \

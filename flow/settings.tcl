@@ -64,10 +64,11 @@ set dont_use_cells [lsearch -all -inline -not -regexp \
 #------------------------------------------------------------------------------
 
 set site_name          asap7sc7p5t
-set start_utilization  0.63
-set aspect_ratio       1.6
-set notch_width_share  0.40
-set notch_height_share 0.45
+# Outline frozen at RTL freeze, box and notch at the northeast
+set box_width          228.798
+set box_height         143.100
+set notch_width        91.530
+set notch_height       64.530
 # Die edge to core edge, four rows and twenty sites
 set core_margin        1.08
 set expected_macro_area 7365
