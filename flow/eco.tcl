@@ -152,11 +152,8 @@ if {$setup_miss} {
     elapsed "repair_timing -setup"
 }
 
-if {$hold_miss} {
-    repair_timing -hold -hold_margin $hold_margin
-    elapsed "repair_timing -hold"
-}
-
+# Port paths first, with delay buffers at the register pins alone, because
+# hold repair pads every end under its margin along the way.
 set port_buffers 0
 foreach name [dict keys $port_ends] {
     for {set step 0} {$step < $port_hold_steps} {incr step} {
@@ -170,6 +167,13 @@ foreach name [dict keys $port_ends] {
 }
 if {$port_buffers > 0} {
     elapsed "port hold buffers"
+}
+
+set hold_left [expr {min([sta::worst_slack -min -corner slow],
+                         [sta::worst_slack -min -corner fast]) < $hold_margin}]
+if {$hold_left} {
+    repair_timing -hold -hold_margin $hold_margin
+    elapsed "repair_timing -hold"
 }
 
 #------------------------------------------------------------------------------
