@@ -519,14 +519,18 @@ correct is listed below.
 
 The bound B is given below for a pass without and with the advance flag. It
 was measured on the RTL at 64 lanes by ending the faulty pass early at every
-distance from ``H`` + 1 to 320 edges, in the same layer and as the next
-layer's first pass. It is the first distance at and beyond which every query
-word and KV write of the earlier pass was correct. The last word of the
-earlier pass is written at its edge ``31 + 16(G-1)``, and the next pass takes
-the drain one edge after its own boundary, which gives ``14 + 16G``. The other
-lane counts were not simulated. The advance flag does not change B, because the advance writes no
-output word. A faulty pass inside the advance cuts it short, which leaves the
-position and the cosine-sine state undefined as above.
+distance from 68 to 320 edges, in the same layer and as the next layer's first
+pass. It is the first distance at and beyond which every query word and KV
+write of the earlier pass was correct. At 67 edges or less the header of the
+pass after the faulty one writes the scale bank that the drain still reads for
+the earlier pass. The RTL's assertion on the scale bank port stops a
+simulation there, and in the hardware the drain's read in that cycle is lost
+to the write. The last word of the earlier pass is written at its edge
+``31 + 16(G-1)``, and the next pass takes the drain one edge after its own boundary,
+which gives ``14 + 16G``. The other lane counts were not simulated. The
+advance flag does not change B, because the advance writes no output word. A
+faulty pass inside the advance cuts it short, which leaves the position and
+the cosine-sine state undefined as above.
 
 ===============================================  ============  ==========
 Pass before the faulty pass                      B             64 lanes
