@@ -71,7 +71,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=extremes",
-      "+test=lookup"
+      "+test=lookup",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

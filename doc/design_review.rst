@@ -124,8 +124,8 @@ that covers it.
        misread flags was dropped, because its rules could not be made
        complete at low cost.
      - ``framing`` (fault on a header beat); ``errors`` (``FRAME_ERR``,
-       recovery by core reset and a correct layer after it); ``handover``
-       (spacing near the bound)
+       recovery by core reset and a correct layer after it, and in its
+       ``handover`` section the spacing near the bound)
    * - E2
      - A spurious ``wgt_last`` at column 1,000 leaves the rest of the pass to
        be framed as a new pass whose header is weight bytes. A first flag read

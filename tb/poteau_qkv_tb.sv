@@ -113,23 +113,31 @@ module poteau_qkv_tb;
   // Reporting
   // ==========================================================================
   string  test_name;
+  string  section_name;
   int     error_count;
   longint watchdog_cycles;
   bit     finishing;
 
   localparam int ERROR_LIMIT = 12;
 
+  // A section of a run that holds several is named after the run
+  function automatic string run_label();
+    if (section_name == "" || section_name == test_name)
+      return test_name;
+    return {test_name, "/", section_name};
+  endfunction
+
   function automatic void fail(input string message);
     if (finishing)
       return;
     error_count++;
-    $display("BENCH FAIL: %s: cycle %0d: %s", test_name, cycle, message);
+    $display("BENCH FAIL: %s: cycle %0d: %s", run_label(), cycle, message);
     if (error_count >= ERROR_LIMIT)
       finish_run();
   endfunction
 
   function automatic void note(input string message);
-    $display("[%s cycle %0d] %s", test_name, cycle, message);
+    $display("[%s cycle %0d] %s", run_label(), cycle, message);
   endfunction
 
   function automatic void finish_run();
@@ -196,6 +204,7 @@ module poteau_qkv_tb;
   int          q_word_layer    [MAX_Q_WORDS];
   int          q_word_in_layer [MAX_Q_WORDS];
   int          kv_word_layer   [MAX_KV_WORDS];
+  int          kv_word_pass    [MAX_KV_WORDS];
 
   // page table entries that the case uses
   int          pages_used [$];
@@ -329,6 +338,7 @@ module poteau_qkv_tb;
       pass_q_addr[p]   = q_addr;
       pass_kv_addr[p]  = kv_addr;
       pass_position[p] = position;
+      pass_position_actual[p] = position;
       add_page((position >> 4) & 255);
       n_q  = 0;
       n_kv = 0;
@@ -342,8 +352,10 @@ module poteau_qkv_tb;
         q_word_layer[q_count + i]    = layer;
         q_word_in_layer[q_count + i] = q_addr + i;
       end
-      for (int i = 0; i < n_kv; i++)
+      for (int i = 0; i < n_kv; i++) begin
         kv_word_layer[kv_count + i] = layer;
+        kv_word_pass[kv_count + i]  = p;
+      end
       if (expect_pass_mem[p] != {8'(n_q), 8'(n_kv)})
         fail($sformatf("case %s: pass %0d descriptors give %0d query and %0d KV words, expect_pass %h",
                        name, p, n_q, n_kv, expect_pass_mem[p]));
@@ -454,6 +466,13 @@ module poteau_qkv_tb;
   int           w_gap_max;
   bit           w_bubbles;
   int           w_early_last_pass;
+  int           w_early_beats;
+  int           w_spurious_pass;
+  int           w_spurious_beat;
+  longint       w_spurious_edge;
+  int           w_watch_pass;
+  int           w_watch_beat;
+  longint       w_watch_edge;
   bit           w_hold_in_reset;
   longint       w_first_edge;
   longint       w_accepted;
@@ -489,6 +508,7 @@ module poteau_qkv_tb;
     logic [1:0]  burst;
     logic [3:0]  cache;
     logic [2:0]  prot;
+    longint      edge_taken;
   } aw_beat_t;
 
   typedef struct {
@@ -552,6 +572,20 @@ module poteau_qkv_tb;
 
   // interrupt and AXI4-Lite
   bit           irq_must_be_low;
+  bit           irq_before;
+  longint       irq_rise_edge;
+
+  // checks cut short by a framing fault, and third address keys
+  int           check_pass_limit;
+  int           q_check_limit;
+  int           kv_check_limit;
+  int           layer_origin;
+  int           pass_position_actual  [MAX_PASSES];
+  int           kv_key_rank           [MAX_KV_WORDS];
+  bit           kv_late               [MAX_KV_WORDS];
+  int           layer_key_error_pass  [MAX_LAYERS];
+  bit           layer_first_key_spoiled [MAX_LAYERS];
+  logic [63:0]  kv_memory [longint];
   bit           reset_with_access;
 
   // ==========================================================================
@@ -600,7 +634,7 @@ module poteau_qkv_tb;
     reset_now  = core_reset_sampled;
 
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: run did not finish within %0d cycles (passes sent %0d/%0d, query words %0d/%0d, KV responses %0d/%0d)",
+      fail($sformatf("watchdog: not finished by cycle %0d (passes sent %0d/%0d, query words %0d/%0d, KV responses %0d/%0d)",
                      watchdog_cycles, w_pass, case_passes, q_index, case_q_words, b_count, case_kv_words));
       finish_run();
       return;
@@ -717,7 +751,7 @@ module poteau_qkv_tb;
     end
 
     foreach (entries[i]) begin
-      if (matched[i] || !drain_check || in_reset_window)
+      if (matched[i] || !drain_check || in_reset_window || check_pass_limit < MAX_PASSES)
         continue;
       cls = staging_class(entries[i].inst);
       if (cls != 0)
@@ -736,7 +770,7 @@ module poteau_qkv_tb;
       for (int b = 0; b < 2; b++) begin
         write.due_edge = boundary + WORD_A_EDGE + GROUP_STRIDE * g + b;
         write.is_kv    = (pass_kind[pass][g] != 2'd0);
-        write.parity   = pass_layer[pass] % 2;
+        write.parity   = (pass_layer[pass] - layer_origin) % 2;
         write.pass     = pass;
         write.group    = g;
         write.word_b   = b[0];
@@ -759,7 +793,7 @@ module poteau_qkv_tb;
   // --------------------------------------------------------------------------
   function automatic int pass_last_beat(input int pass);
     if (pass == w_early_last_pass)
-      return header_beats + COLUMNS - 2;
+      return header_beats + w_early_beats - 1;
     return header_beats + COLUMNS - 1;
   endfunction
 
@@ -842,7 +876,7 @@ module poteau_qkv_tb;
 
     wgt_valid = 1'b1;
     wgt_data  = w_beat_data;
-    wgt_last  = w_beat_last;
+    wgt_last  = w_beat_last || (w_pass == w_spurious_pass && w_beat == w_spurious_beat);
 
     if (wgt_ready !== 1'b1)
       return;
@@ -850,6 +884,10 @@ module poteau_qkv_tb;
     // accepted at edge_next
     if (w_first_edge < 0)
       w_first_edge = edge_next;
+    if (w_pass == w_spurious_pass && w_beat == w_spurious_beat)
+      w_spurious_edge = edge_next;
+    if (w_pass == w_watch_pass && w_beat == w_watch_beat)
+      w_watch_edge = edge_next;
     w_accepted++;
     w_have_beat = 1'b0;
     if (w_beat_last) begin
@@ -870,7 +908,7 @@ module poteau_qkv_tb;
     if (spacing_check && pass > 0 && !pass_flags[pass][0] && boundary - pass_boundary[pass-1] != expected_spacing)
       fail($sformatf("pass %0d boundary at edge %0d is %0d cycles after pass %0d, expected %0d (a stall inside a layer)",
                      pass, boundary, boundary - pass_boundary[pass-1], pass - 1, expected_spacing));
-    if (drain_check && pass != w_early_last_pass)
+    if (drain_check && pass != w_early_last_pass && pass < check_pass_limit)
       expect_drain_writes(pass, boundary);
     if (pass_flags[pass][2]) begin
       current_position  = current_position + 1;
@@ -968,7 +1006,7 @@ module poteau_qkv_tb;
     end
     q_waiting = 1'b0;
 
-    if (q_check) begin
+    if (q_check && q_index < q_check_limit) begin
       if (q_index >= case_q_words) begin
         fail($sformatf("extra query word %h after all %0d expected words", qry_data, case_q_words));
       end else begin
@@ -1054,6 +1092,7 @@ module poteau_qkv_tb;
     aw.burst = m_axi_awburst;
     aw.cache = m_axi_awcache;
     aw.prot  = m_axi_awprot;
+    aw.edge_taken = edge_next;
     w.data   = m_axi_wdata;
     w.strb   = m_axi_wstrb;
     w.last   = m_axi_wlast;
@@ -1097,6 +1136,107 @@ module poteau_qkv_tb;
     end
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Address keys and the KV memory image
+  // --------------------------------------------------------------------------
+  function automatic logic [39:0] position_base(input int position);
+    return {tables_mem[256 + ((position >> 4) & 255)][27:0], 12'd0} + 40'((position & 15) << 10);
+  endfunction
+
+  // The case's address with the position that the pass really carries
+  function automatic logic [39:0] kv_expected_addr(input int index);
+    int pass;
+    pass = kv_word_pass[index];
+    if (pass_position_actual[pass] == pass_position[pass])
+      return expect_kv_mem[index][103:64];
+    return expect_kv_mem[index][103:64] - position_base(pass_position[pass]) +
+           position_base(pass_position_actual[pass]);
+  endfunction
+
+  // Rank of each KV word's key in its layer, 3 from the third key on. A key
+  // is compared with the layer's last key only (Interface, section 8.3).
+  function automatic void compute_keys();
+    int count;
+    int last_position;
+    int last_field;
+    for (int l = 0; l < case_layers; l++) begin
+      layer_key_error_pass[l]    = -1;
+      layer_first_key_spoiled[l] = 1'b0;
+      count = 0;
+      for (int p = layer_first_pass[l]; p <= layer_last_pass[l]; p++) begin
+        if (expect_pass_mem[p][7:0] == 0)
+          continue;
+        if (count == 0 || pass_position_actual[p] != last_position || int'(pass_flags[p][8:3]) != last_field) begin
+          count++;
+          if (count == 3 && layer_key_error_pass[l] < 0)
+            layer_key_error_pass[l] = p;
+        end
+        last_position = pass_position_actual[p];
+        last_field    = int'(pass_flags[p][8:3]);
+        for (int i = 0; i < int'(expect_pass_mem[p][7:0]); i++) begin
+          kv_key_rank[pass_kv_base[p] + i] = (layer_key_error_pass[l] >= 0) ? 3 : count;
+          kv_late[pass_kv_base[p] + i]     = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // A second-key write not yet accepted on AW at the boundary of the pass
+  // that brings the third key is as free as the third key's own writes, and
+  // it may overwrite an entry of the first key.
+  function automatic bit kv_address_free(input int index, input longint edge_taken);
+    int layer;
+    int third;
+    layer = kv_word_layer[index];
+    third = layer_key_error_pass[layer];
+    if (kv_key_rank[index] >= 3)
+      return 1'b1;
+    if (kv_key_rank[index] == 2 && third >= 0 && pass_boundary[third] >= 0 && edge_taken > pass_boundary[third]) begin
+      kv_late[index] = 1'b1;
+      layer_first_key_spoiled[layer] = 1'b1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void store_kv_memory(input aw_beat_t aw, input w_beat_t w);
+    longint key;
+    for (int lane = 0; lane < 4; lane++) begin
+      key = longint'({aw.addr[39:5], 2'(lane), 3'b000});
+      if (w.strb[8*lane +: 8] == 8'hFF)
+        kv_memory[key] = w.data[64*lane +: 64];
+      else if (w.strb[8*lane +: 8] != 8'h00)
+        kv_memory[key] = 'x;
+    end
+  endfunction
+
+  // Every entry that the case writes, as the memory holds it at the end
+  function automatic void check_kv_image(input string what);
+    logic [63:0] image [longint];
+    bit          image_free [longint];
+    longint      key;
+    int          entries;
+    for (int i = 0; i < case_kv_words; i++) begin
+      key = longint'(kv_expected_addr(i));
+      if (kv_key_rank[i] >= 3 || kv_late[i] || (kv_key_rank[i] == 1 && layer_first_key_spoiled[kv_word_layer[i]]))
+        image_free[key] = 1'b1;
+      else
+        image[key] = expect_kv_mem[i][63:0];
+    end
+    entries = 0;
+    foreach (image[k]) begin
+      if (image_free.exists(k))
+        continue;
+      entries++;
+      if (!kv_memory.exists(k))
+        fail($sformatf("%s: KV entry %h never written", what, k));
+      else if (kv_memory[k] !== image[k])
+        fail($sformatf("%s: KV entry %h holds %h, expected %h", what, k, kv_memory[k], image[k]));
+    end
+    note($sformatf("%s: %0d KV entries checked in memory, %0d left free by a third key", what, entries,
+                   image_free.size()));
+  endfunction
+
   function automatic void check_kv_write(input aw_beat_t aw, input w_beat_t w);
     logic [39:0] expected_addr;
     logic [63:0] expected_data;
@@ -1107,17 +1247,35 @@ module poteau_qkv_tb;
 
     index = kv_index;
     kv_index++;
-    if (!kv_check)
+    store_kv_memory(aw, w);
+    if (!kv_check || index >= kv_check_limit)
       return;
     if (index >= case_kv_words) begin
       fail($sformatf("extra KV write to %h after all %0d expected writes", aw.addr, case_kv_words));
       return;
     end
-    expected_addr = expect_kv_mem[index][103:64];
+    expected_addr = kv_expected_addr(index);
     expected_data = expect_kv_mem[index][63:0];
     lane          = int'(expected_addr[4:3]);
     expected_strb = 32'hFF << (8 * lane);
     attr          = layer_attr[kv_word_layer[index]];
+
+    // Writes of a third key, and late ones of the second, have free
+    // addresses and attributes. Their data still lands in the lane that the
+    // address selects.
+    if (kv_address_free(index, aw.edge_taken)) begin
+      lane = int'(aw.addr[4:3]);
+      if (w.data[64*lane +: 64] !== expected_data)
+        fail($sformatf("KV write %0d (layer %0d, third key): data %h in lane %0d, expected %h", index,
+                       kv_word_layer[index], w.data[64*lane +: 64], lane, expected_data));
+      if (w.strb !== 32'hFF << (8 * lane))
+        fail($sformatf("KV write %0d: wstrb %h for address %h", index, w.strb, aw.addr));
+      if (aw.len !== 8'd0 || aw.size !== 3'd5 || aw.burst !== 2'd1 || w.last !== 1'b1)
+        fail($sformatf("KV write %0d: awlen %0d awsize %0d awburst %0d wlast %b, expected 0, 5, 1, 1", index,
+                       aw.len, aw.size, aw.burst, w.last));
+      return;
+    end
+
     if (aw.addr !== expected_addr)
       fail($sformatf("KV write %0d (layer %0d): awaddr %h, expected %h", index, kv_word_layer[index], aw.addr,
                      expected_addr));
@@ -1178,6 +1336,9 @@ module poteau_qkv_tb;
     end
     if (irq_must_be_low && irq !== 1'b0)
       fail("spurious irq");
+    if (irq === 1'b1 && !irq_before)
+      irq_rise_edge = cycle;
+    irq_before = (irq === 1'b1);
   endfunction
 
   // ==========================================================================
@@ -1374,6 +1535,15 @@ module poteau_qkv_tb;
 
   task automatic axil_expect(input bit write, input logic [11:0] addr, input logic [31:0] data,
                              input logic [1:0] expected_resp, input string what);
+    axil_post(write, addr, data, expected_resp, what);
+    do
+      @(negedge clk);
+    while (!axil_done);
+  endtask
+
+  // Posts a checked access without waiting for it
+  function automatic void axil_post(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                    input logic [1:0] expected_resp, input string what);
     axil_check         = 1'b1;
     axil_expected_data = data;
     axil_expected_resp = expected_resp;
@@ -1383,10 +1553,7 @@ module poteau_qkv_tb;
     axil_request_data  = data;
     axil_done          = 1'b0;
     axil_request       = 1'b1;
-    do
-      @(negedge clk);
-    while (!axil_done);
-  endtask
+  endfunction
 
   task automatic write_expect(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] expected_resp,
                               input string what);
@@ -1501,44 +1668,60 @@ module poteau_qkv_tb;
 
   task automatic arm_case();
     @(negedge clk);
-    w_pass         = 0;
+    arm_sources(0);
+  endtask
+
+  // Sources and checks restart at the first pass of a layer, which opens a
+  // token. Call at a falling edge; the first beat is offered for the next edge.
+  function automatic void arm_sources(input int layer);
+    int first;
+    first          = layer_first_pass[layer];
+    layer_origin   = layer;
+    w_pass         = first;
     w_beat         = 0;
     w_have_beat    = 1'b0;
     w_gap          = 0;
     w_first_edge   = -1;
     w_accepted     = 0;
     w_release      = case_passes;
-    a_vector       = 0;
+    w_spurious_edge = -1;
+    w_watch_edge   = -1;
+    a_vector       = layer;
     a_beat         = 0;
     a_release      = case_vectors;
     a_vector_built = 1'b0;
     a_accepted     = 0;
-    q_index        = 0;
+    q_index        = layer_q_base[layer];
     q_waiting      = 1'b0;
     q_last_edge    = -1;
-    kv_index       = 0;
-    aw_count       = 0;
-    w_count        = 0;
-    b_count        = 0;
+    kv_index       = layer_kv_base[layer];
+    aw_count       = layer_kv_base[layer];
+    w_count        = layer_kv_base[layer];
+    b_count        = layer_kv_base[layer];
     b_last_edge    = -1;
     aw_queue.delete();
     w_queue.delete();
     drain_expect.delete();
-    current_position  = case_position;
+    current_position  = pass_position[first];
     last_advance_edge = -1;
     last_boundary_edge = -1;
     advances_seen     = 0;
     seed_versions();
+    for (int p = 0; p < first; p++)
+      if (pass_flags[p][2])
+        push_advanced_version();
     for (int p = 0; p < MAX_PASSES; p++) begin
       pass_boundary[p]   = -1;
       q_visible_edge[p]  = -1;
       aw_visible_edge[p] = -1;
       w_visible_edge[p]  = -1;
     end
+    compute_keys();
+    irq_rise_edge = -1;
     reseed_done = 1'b0;
     w_armed = 1'b1;
     a_armed = 1'b1;
-  endtask
+  endfunction
 
   function automatic bit outputs_done();
     return w_pass >= case_passes && q_index >= case_q_words && b_count >= case_kv_words &&
@@ -1920,17 +2103,18 @@ module poteau_qkv_tb;
     if (irq !== 1'b1)
       fail("irq not raised after a pass with wgt_last one beat early");
     read_status(status);
-    if (!status[STATUS_FRAME_ERR])
-      fail($sformatf("STATUS.FRAME_ERR not set after a misframed pass (STATUS %h)", status));
+    if (!status[STATUS_FRAME_ERR] || !status[STATUS_UNFRAMED])
+      fail($sformatf("STATUS.FRAME_ERR and UNFRAMED not set after a misframed pass (STATUS %h)", status));
     write_expect(REG_STATUS, 32'h1, RESP_OKAY, "STATUS.FRAME_ERR clear");
     read_status(status);
-    if (status[STATUS_FRAME_ERR])
-      fail("STATUS.FRAME_ERR still set after a write of 1");
+    if (status[STATUS_FRAME_ERR] || !status[STATUS_UNFRAMED])
+      fail($sformatf("STATUS %h after a write of 1 to FRAME_ERR: FRAME_ERR must clear and UNFRAMED stay", status));
     cfg_cycles(2);
     if (irq !== 1'b0)
       fail("irq still high after STATUS.FRAME_ERR was cleared");
 
-    // core reset, then a good run
+    // recovery, then a good run
+    write_expect(REG_CONTROL, 32'h0, RESP_OKAY, "CONTROL.RUN clear before the core reset");
     @(negedge clk);
     rst_n = 1'b0;
     repeat (8)
@@ -1939,6 +2123,8 @@ module poteau_qkv_tb;
     read_expect(TAB_PAGE, table_word(TAB_PAGE, 0), RESP_OKAY, "PAGE[0] in the first cycle after the core reset");
     read_expect(REG_STATUS, 32'h0, RESP_OKAY, "STATUS after the core reset");
     write_expect(REG_POSITION, 32'(case_position), RESP_OKAY, "POSITION seed after the core reset");
+    write_state_tables(1'b0);
+    write_expect(REG_CONTROL, 32'h1, RESP_OKAY, "CONTROL.RUN after the recovery");
     w_early_last_pass = -1;
     q_check     = 1'b1;
     kv_check    = 1'b1;
@@ -2169,11 +2355,615 @@ module poteau_qkv_tb;
     write_expect(TAB_PAGE + 12'(4*page), entry, RESP_OKAY, "PAGE restored");
   endtask
 
+  // A pass that ends fewer edges than these after the previous boundary may
+  // spoil the previous pass (Interface, section 8.2).
+  localparam int BOUND_PLAIN   = 78;
+  localparam int BOUND_ADVANCE = 78;
+
+  // Pass 1 of the handover case is cut short so that its boundary falls 78 to
+  // 82 edges after that of pass 0, whose only KV group is its last. The drain
+  // takes pass 1, which carries another position, while the page lookup of
+  // pass 0 at edge 79 is under way. Closer boundaries are left out, because
+  // the words of pass 0 are not defined below the bound B of the Interface,
+  // section 8.2. A core reset cuts the short pass.
+  localparam int HANDOVER_FIRST = 78;
+  localparam int HANDOVER_LAST  = 82;
+
+  task automatic test_handover();
+    logic [31:0] status;
+    int          page;
+
+    if (first_group(0, 1'b1) != groups - 1 || case_passes != 2 || pass_flags[0][1] || pass_flags[0][2])
+      fail("handover case lacks a first pass without flags whose only KV group is the last");
+    if (HANDOVER_FIRST < BOUND_PLAIN)
+      fail($sformatf("handover spacing %0d is below the bound %0d", HANDOVER_FIRST, BOUND_PLAIN));
+    page = (case_position >> 4) & 255;
+    w_early_last_pass = 1;
+    for (int spacing = HANDOVER_FIRST; spacing <= HANDOVER_LAST; spacing++) begin
+      w_early_beats = spacing - header_beats;
+      arm_case();
+
+      // another position for pass 1, written after pass 0 took its copy
+      while (!(w_pass == 0 && w_beat >= 1000))
+        @(negedge clk);
+      write_expect(REG_POSITION, 32'(case_position + 1), RESP_OKAY, "POSITION for the short pass");
+
+      while (pass_boundary[1] < 0)
+        @(negedge clk);
+      if (pass_boundary[1] - pass_boundary[0] != spacing)
+        fail($sformatf("short pass boundary %0d edges after pass 0, expected %0d",
+                       pass_boundary[1] - pass_boundary[0], spacing));
+      while (cycle < pass_boundary[1] + 20)
+        @(negedge clk);
+      if (q_index != pass_q_base[1] || kv_index != pass_kv_base[1] || drain_expect.size() != 0)
+        fail($sformatf("boundary spacing %0d: %0d query words, %0d KV writes and %0d drain writes of pass 0 pending",
+                       spacing, pass_q_base[1] - q_index, pass_kv_base[1] - kv_index, drain_expect.size()));
+
+      // the words of the short pass are not defined, nor is KEY_ERR after it
+      q_check     = 1'b0;
+      kv_check    = 1'b0;
+      drain_check = 1'b0;
+      read_status(status);
+      if ((status & ~32'h10) !== 32'h25)
+        fail($sformatf("boundary spacing %0d: STATUS %h after the short pass, expected FRAME_ERR, UNFRAMED and STATE_VALID",
+                       spacing, status));
+
+      // recovery of Interface section 8.2
+      write_expect(REG_CONTROL, 32'h0, RESP_OKAY, "CONTROL.RUN clear before the core reset");
+      rst_n = 1'b0;
+      repeat (5)
+        @(negedge clk);
+      core_reset_release();
+      read_expect(TAB_PAGE + 12'(4*page), table_word(TAB_PAGE, page), RESP_OKAY,
+                  "PAGE in the first cycle after the core reset");
+      read_status(status);
+      if ((status & ~32'h10) !== 32'h1)
+        fail($sformatf("boundary spacing %0d: STATUS %h after the core reset, expected FRAME_ERR alone", spacing,
+                       status));
+      write_expect(REG_POSITION, 32'(case_position), RESP_OKAY, "POSITION seed after the core reset");
+      write_state_tables(1'b0);
+      write_expect(REG_STATUS, status & 32'h13, RESP_OKAY, "STATUS clear");
+      read_expect(REG_STATUS, 32'h4, RESP_OKAY, "STATUS before RUN");
+      write_expect(REG_CONTROL, 32'h1, RESP_OKAY, "CONTROL.RUN after the recovery");
+      q_check     = 1'b1;
+      kv_check    = 1'b1;
+      drain_check = 1'b1;
+    end
+
+    // the whole case
+    w_early_last_pass = -1;
+    w_early_beats     = COLUMNS - 1;
+    spacing_check     = 1'b1;
+    arm_case();
+  endtask
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+  // The configuration side sets a W1C bit at the first cfg_clk edge after
+  // the event's edge T. cfg_clk rises at odd clk edges.
+  function automatic longint status_edge(input longint event_edge);
+    return ((event_edge + 1) % 2 == 1) ? event_edge + 1 : event_edge + 2;
+  endfunction
+
+  function automatic longint key_error_edge(input int pass);
+    return pass_boundary[pass] + WORD_A_EDGE + 1 + GROUP_STRIDE * first_group(pass, 1'b1);
+  endfunction
+
+  // A STATUS write driven straight on the slave so that it is answered, and
+  // so applied, at the given cfg_clk edge. The valids are sampled four edges
+  // before it and the transfer is two edges before it (Interface, section
+  // 4.6). The access engine must be idle.
+  task automatic status_clear_at(input longint clear_edge, input logic [31:0] bits, input string what);
+    if (cycle > clear_edge - 5) begin
+      fail($sformatf("%s: STATUS clear for edge %0d started too late", what, clear_edge));
+      return;
+    end
+    while (cycle < clear_edge - 5)
+      @(negedge clk);
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr  = REG_STATUS;
+    s_axil_wvalid  = 1'b1;
+    s_axil_wdata   = bits;
+    s_axil_wstrb   = 4'hF;
+    s_axil_bready  = 1'b1;
+    @(negedge clk);
+    if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1)
+      fail($sformatf("%s: awready %b wready %b at edge %0d, expected both high two edges before the transfer",
+                     what, s_axil_awready, s_axil_wready, cycle));
+    while (cycle < clear_edge - 2)
+      @(negedge clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    @(negedge clk);
+    if (s_axil_bvalid !== 1'b0)
+      fail($sformatf("%s: STATUS clear answered before edge %0d", what, clear_edge));
+    @(negedge clk);
+    if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== RESP_OKAY)
+      fail($sformatf("%s: STATUS clear not answered OKAY at edge %0d (bvalid %b bresp %b)", what, clear_edge,
+                     s_axil_bvalid, s_axil_bresp));
+    cfg_edge();
+    @(negedge clk);
+  endtask
+
+  task automatic write_state_version(input int version);
+    for (int i = 0; i < table_entries; i++) begin
+      write_expect(TAB_STATE_COS + 12'(4*i), {11'b0, version_cos[version][i]}, RESP_OKAY, "STATE_COS seed");
+      write_expect(TAB_STATE_SIN + 12'(4*i), {11'b0, version_sin[version][i]}, RESP_OKAY, "STATE_SIN seed");
+    end
+  endtask
+
+  function automatic void check_everything();
+    check_pass_limit = MAX_PASSES;
+    q_check_limit    = MAX_Q_WORDS;
+    kv_check_limit   = MAX_KV_WORDS;
+  endfunction
+
+  // Only passes before this one are defined after a framing fault in it
+  function automatic void check_before(input int pass);
+    check_pass_limit = pass;
+    q_check_limit    = pass_q_base[pass];
+    kv_check_limit   = pass_kv_base[pass];
+  endfunction
+
+  // Recovery of Interface section 8.2, which also starts a token afresh.
+  // The sources restart at edge R+1 while RUN is clear, and the POSITION
+  // write is presented in the first cfg_clk cycle after the core reset.
+  // Outputs from the pass given on are not checked.
+  task automatic restart_begin(input int layer, input string why, input int fault_pass);
+    logic [31:0] status;
+    write_expect(REG_CONTROL, 32'h0, RESP_OKAY, $sformatf("CONTROL.RUN clear %s", why));
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (6)
+      @(negedge clk);
+    core_reset_release();
+    axil_post(1'b1, REG_POSITION, 32'(pass_position[layer_first_pass[layer]]), RESP_OKAY,
+              $sformatf("POSITION in the first cycle after the core reset %s", why));
+    @(negedge clk);
+    if (fault_pass < 0)
+      check_everything();
+    else
+      check_before(fault_pass);
+    arm_sources(layer);
+    while (!axil_done)
+      @(negedge clk);
+    read_status(status);
+    if (status[STATUS_UNFRAMED] || status[STATUS_CORE_RESET] || !status[STATUS_STATE_VALID])
+      fail($sformatf("STATUS %h after the core reset and POSITION write %s: UNFRAMED and CORE_RESET must be clear, STATE_VALID set",
+                     status, why));
+    write_state_version(versions - 1);
+    if ((status & 32'h13) != 0)
+      write_expect(REG_STATUS, status & 32'h13, RESP_OKAY, $sformatf("STATUS clear %s", why));
+  endtask
+
+  task automatic restart_run(input string why);
+    read_expect(REG_STATUS, 32'h4, RESP_OKAY, $sformatf("STATUS before RUN %s", why));
+    write_expect(REG_CONTROL, 32'h1, RESP_OKAY, $sformatf("CONTROL.RUN %s", why));
+  endtask
+
+  task automatic restart_token(input int layer, input string why, input int fault_pass);
+    restart_begin(layer, why, fault_pass);
+    restart_run(why);
+  endtask
+
+  // Weight beat of a column of a pass, generated from the pass's seed
+  function automatic logic [511:0] column_beat(input int pass, input int column);
+    logic [31:0]  state;
+    logic [31:0]  next_state;
+    logic [511:0] beat;
+    state = wgen_mem[pass][63:32];
+    for (int c = 0; c <= column; c++) begin
+      beat  = weight_column(pass, c, state, next_state);
+      state = next_state;
+    end
+    return beat;
+  endfunction
+
+  // A wgt_last on column c of a pass makes columns c+1 to c+H the next
+  // header. The first column from the given one whose header flags suit the
+  // case: for a hang, the first flag set; else all three flags clear, another
+  // layer index and a key or value group.
+  function automatic int garbage_column(input int pass, input int from, input bit want_first);
+    logic [511:0] beat;
+    logic [8:0]   flags;
+    bit           kv_group;
+    for (int c = from; c < COLUMNS - header_beats - 1; c++) begin
+      beat     = column_beat(pass, c + header_beats);
+      flags    = beat[21*case_lanes + 16*groups - 512*(header_beats-1) +: 9];
+      kv_group = 1'b0;
+      for (int g = 0; g < groups; g++)
+        if (beat[21*case_lanes + 16*g - 512*(header_beats-1) +: 2] != 2'd0)
+          kv_group = 1'b1;
+      if (want_first && flags[0])
+        return c;
+      if (!want_first && flags[2:0] == 3'b000 && flags[8:3] != pass_flags[pass][8:3] && kv_group)
+        return c;
+    end
+    fail($sformatf("pass %0d has no column from %0d that gives the wanted header", pass, from));
+    return from;
+  endfunction
+
+  // Waits for a framing fault to show in STATUS and checks the bits
+  task automatic expect_frame_error(input string what, input int cycles);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    while (irq !== 1'b1 && polls < cycles) begin
+      @(negedge clk);
+      polls++;
+    end
+    if (irq !== 1'b1)
+      fail($sformatf("%s: irq not raised within %0d cycles", what, cycles));
+    read_status(status);
+    if (!status[STATUS_FRAME_ERR] || !status[STATUS_UNFRAMED] || status[STATUS_AXI_ERR] ||
+        status[STATUS_CORE_RESET] || !status[STATUS_STATE_VALID] || status[31:6] != 0)
+      fail($sformatf("%s: STATUS %h, expected FRAME_ERR, UNFRAMED and STATE_VALID", what, status));
+  endtask
+
+  // The pass before the faulty pass is checked only when the faulty pass
+  // ends at least B edges after it
+  function automatic void check_fault_spacing(input int pass, input longint end_edge, input string what);
+    int bound;
+    bound = pass_flags[pass-1][2] ? BOUND_ADVANCE : BOUND_PLAIN;
+    if (pass_boundary[pass-1] < 0 || end_edge - pass_boundary[pass-1] < bound)
+      fail($sformatf("%s: faulty pass ends %0d edges after the previous boundary, below the bound %0d", what,
+                     end_edge - pass_boundary[pass-1], bound));
+  endfunction
+
+  // Outputs of the passes before the fault are delivered
+  task automatic expect_delivered(input string what);
+    int polls;
+    polls = 0;
+    while ((q_index < q_check_limit || kv_index < kv_check_limit || drain_expect.size() != 0) && polls < 4000) begin
+      @(negedge clk);
+      polls++;
+    end
+    if (q_index < q_check_limit || kv_index < kv_check_limit || drain_expect.size() != 0)
+      fail($sformatf("%s: %0d query words, %0d KV writes and %0d drain writes before the fault not delivered", what,
+                     q_check_limit - q_index, kv_check_limit - kv_index, drain_expect.size()));
+    note($sformatf("%s: fault in pass %0d, the %0d query words and %0d KV writes before it checked", what,
+                   check_pass_limit, q_check_limit - layer_q_base[layer_origin],
+                   kv_check_limit - layer_kv_base[layer_origin]));
+  endtask
+
+  // Checks that irq rises exactly two edges after the status edge
+  task automatic expect_irq_at(input longint set_edge, input string what);
+    while (cycle < set_edge + 3)
+      @(negedge clk);
+    if (irq_rise_edge != set_edge + 2)
+      fail($sformatf("%s: irq rose at edge %0d, expected %0d (bit set at %0d)", what, irq_rise_edge,
+                     set_edge + 2, set_edge));
+  endtask
+
+  task automatic wait_token_outputs(input int last_layer, input string what);
+    int polls;
+    polls = 0;
+    while (!(w_pass > layer_last_pass[last_layer] &&
+             q_index >= layer_q_base[last_layer] + layer_q_words[last_layer] &&
+             b_count >= layer_kv_base[last_layer] + layer_kv_words[last_layer] &&
+             drain_expect.size() == 0) && polls < 200000) begin
+      @(negedge clk);
+      polls++;
+    end
+    repeat (300)
+      @(negedge clk);
+    if (q_index != layer_q_base[last_layer] + layer_q_words[last_layer] ||
+        kv_index != layer_kv_base[last_layer] + layer_kv_words[last_layer])
+      fail($sformatf("%s: %0d query words and %0d KV writes, expected %0d and %0d", what, q_index, kv_index,
+                     layer_q_base[last_layer] + layer_q_words[last_layer],
+                     layer_kv_base[last_layer] + layer_kv_words[last_layer]));
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] status;
+    int          token_b;
+    int          pass;
+    int          column;
+    longint      set_edge;
+    longint      accept_edge;
+
+    // the case: two third keys, a second token, a layer with an empty column 0
+    token_b = -1;
+    for (int l = 1; l < case_layers; l++)
+      if (token_b < 0 && pass_flags[layer_last_pass[l-1]][2])
+        token_b = l;
+    compute_keys();
+    if (layer_key_error_pass[0] != layer_first_pass[0] + 3 || token_b != 5 || case_layers != 6 ||
+        layer_last_pass[2] - layer_first_pass[2] != 3 || wgen_mem[layer_first_pass[3]][31:16] != 16'd1)
+      fail("the errors case lacks its third key, its second token or its layer with column 0 empty");
+    spacing_check = 1'b0;
+
+    // ------------------------------------------------------------------------
+    // Third keys: from two advances with the interrupt enabled, and from
+    // POSITION writes that return to the first key with it disabled
+    // ------------------------------------------------------------------------
+    pass_position_actual[layer_first_pass[2] + 1] = pass_position[layer_first_pass[2]] + 12;
+    arm_case();
+
+    pass = layer_key_error_pass[0];
+    while (pass_boundary[pass] < 0)
+      @(negedge clk);
+    set_edge = status_edge(key_error_edge(pass));
+    expect_irq_at(set_edge, "KEY_ERR of layer 0");
+    read_expect(REG_STATUS, 32'h14, RESP_OKAY, "STATUS after the third key of layer 0");
+    write_expect(REG_STATUS, 32'h10, RESP_OKAY, "STATUS.KEY_ERR clear");
+    cfg_cycles(2);
+    if (irq !== 1'b0)
+      fail("irq still high after STATUS.KEY_ERR was cleared");
+    read_expect(REG_STATUS, 32'h4, RESP_OKAY, "STATUS after the KEY_ERR clear");
+    write_expect(REG_IRQ_ENABLE, 32'h3, RESP_OKAY, "IRQ_ENABLE without KEY_ERR");
+    irq_must_be_low = 1'b1;
+
+    pass = layer_first_pass[2];
+    while (!(w_pass == pass && w_beat >= 1000))
+      @(negedge clk);
+    write_expect(REG_POSITION, 32'(pass_position_actual[pass + 1]), RESP_OKAY, "POSITION for a second key");
+    while (!(w_pass == pass + 1 && w_beat >= 1000))
+      @(negedge clk);
+    write_expect(REG_POSITION, 32'(pass_position[pass]), RESP_OKAY, "POSITION back to the first key");
+    compute_keys();
+    if (layer_key_error_pass[2] != pass + 2)
+      fail("the POSITION writes do not give layer 2 a third key");
+
+    // the event and a clear of the same bit meet in one cfg_clk cycle
+    pass = layer_key_error_pass[2];
+    while (pass_boundary[pass] < 0)
+      @(negedge clk);
+    set_edge = status_edge(key_error_edge(pass));
+    status_clear_at(set_edge, 32'h10, "KEY_ERR clear on its own edge");
+    read_expect(REG_STATUS, 32'h14, RESP_OKAY, "STATUS.KEY_ERR after an event that meets its clear");
+    write_expect(REG_STATUS, 32'h10, RESP_OKAY, "STATUS.KEY_ERR clear");
+    read_expect(REG_STATUS, 32'h4, RESP_OKAY, "STATUS after the second KEY_ERR clear");
+    irq_must_be_low = 1'b0;
+
+    wait_token_outputs(case_layers - 1, "whole case with third keys");
+    read_expect(REG_STATUS, 32'h4, RESP_OKAY, "STATUS after the whole case");
+    pass_position_actual[layer_first_pass[2] + 1] = pass_position[layer_first_pass[2] + 1];
+
+    // ------------------------------------------------------------------------
+    // A pass of layer 1 cut short at column 1000, whose FRAME_ERR meets a
+    // clear of the bit
+    // ------------------------------------------------------------------------
+    pass = layer_first_pass[1] + 1;
+    w_early_last_pass = pass;
+    w_early_beats     = 1001;
+    restart_token(0, "before the cut pass", pass);
+    w_watch_pass = pass;
+    w_watch_beat = header_beats + 1000 - 40;
+    while (w_watch_edge < 0)
+      @(negedge clk);
+    accept_edge = w_watch_edge + 40;
+    set_edge    = status_edge(accept_edge + 1);
+    status_clear_at(set_edge, 32'h1, "FRAME_ERR clear on its own edge");
+    if (pass_boundary[pass] != accept_edge)
+      fail($sformatf("the early wgt_last was accepted at edge %0d, not at %0d", pass_boundary[pass], accept_edge));
+    check_fault_spacing(pass, pass_boundary[pass], "pass cut at column 1000");
+    expect_irq_at(set_edge, "FRAME_ERR of a pass cut at column 1000");
+    expect_frame_error("pass cut at column 1000", 10);
+    write_expect(REG_STATUS, 32'h31, RESP_OKAY, "STATUS clear of FRAME_ERR, KEY_ERR and UNFRAMED");
+    read_expect(REG_STATUS, 32'h24, RESP_OKAY, "STATUS after a W1C write: UNFRAMED stays");
+    expect_delivered("pass cut at column 1000");
+    w_early_last_pass = -1;
+    w_early_beats     = COLUMNS - 1;
+
+    // ------------------------------------------------------------------------
+    // A first pass cut at column 20 while its vector is held: the fault
+    // counts from the edge at which the beat leaves the skid FIFO
+    // ------------------------------------------------------------------------
+    pass = layer_first_pass[0];
+    w_early_last_pass = pass;
+    w_early_beats     = 21;
+    restart_begin(0, "before the held short pass", pass);
+    if (pass_boundary[pass] < 0)
+      fail("the short first pass was not taken while RUN was clear");
+    repeat (600)
+      @(negedge clk);
+    if (wgt_ready !== 1'b0)
+      fail("wgt_ready still high with RUN clear");
+    if (irq !== 1'b0)
+      fail("irq raised while the short pass waits in the skid FIFO");
+    restart_run("with the short pass in the skid FIFO");
+    expect_frame_error("short pass held in the skid FIFO", 2000);
+    w_early_last_pass = -1;
+    w_early_beats     = COLUMNS - 1;
+
+    // ------------------------------------------------------------------------
+    // A spurious wgt_last in a key and value pass after the layer's first
+    // key pass, whose remainder header carries no flag, another layer index
+    // and a key or value group
+    // ------------------------------------------------------------------------
+    pass   = layer_first_pass[2] + 2;
+    column = garbage_column(pass, 1000, 1'b0);
+    w_spurious_pass = pass;
+    w_spurious_beat = header_beats + column;
+    restart_token(0, "before the spurious wgt_last in a KV pass", pass);
+    while (w_spurious_edge < 0)
+      @(negedge clk);
+    check_fault_spacing(pass, w_spurious_edge, "spurious wgt_last in a KV pass");
+    expect_irq_at(status_edge(w_spurious_edge + 1), "FRAME_ERR of a spurious wgt_last in a KV pass");
+    expect_frame_error($sformatf("spurious wgt_last on column %0d of a KV pass", column), 10);
+    expect_delivered("spurious wgt_last in a KV pass");
+    w_spurious_pass = -1;
+
+    // ------------------------------------------------------------------------
+    // wgt_last held one beat too long, onto header beat 0 of layer 3, whose
+    // column 0 is empty, so the header framed after it has no flag
+    // ------------------------------------------------------------------------
+    pass = layer_first_pass[3];
+    w_spurious_pass = pass;
+    w_spurious_beat = 0;
+    restart_token(0, "before the long wgt_last", pass);
+    while (w_spurious_edge < 0)
+      @(negedge clk);
+    expect_frame_error("wgt_last on header beat 0", 200);
+    if (irq_rise_edge < w_spurious_edge + 4)
+      fail($sformatf("irq rose %0d edges after the faulty beat was accepted", irq_rise_edge - w_spurious_edge));
+    expect_delivered("wgt_last on header beat 0");
+    if (pass_boundary[pass] >= 0)
+      check_fault_spacing(pass, pass_boundary[pass], "wgt_last on header beat 0");
+    w_spurious_pass = -1;
+
+    // ------------------------------------------------------------------------
+    // The first token whole, then in the second a spurious wgt_last whose
+    // remainder header carries the first flag, so the block may stop. A
+    // configuration reset clears FRAME_ERR but not UNFRAMED.
+    // ------------------------------------------------------------------------
+    pass   = layer_first_pass[token_b] + 1;
+    column = garbage_column(pass, 1000, 1'b1);
+    w_spurious_pass = pass;
+    w_spurious_beat = header_beats + column;
+    restart_token(0, "before the first token", pass);
+    while (w_spurious_edge < 0)
+      @(negedge clk);
+    check_fault_spacing(pass, w_spurious_edge, "spurious wgt_last with a first flag");
+    expect_irq_at(status_edge(w_spurious_edge + 1), "FRAME_ERR of a spurious wgt_last with a first flag");
+    expect_frame_error($sformatf("spurious wgt_last on column %0d with a first flag", column), 10);
+    expect_delivered("spurious wgt_last with a first flag");
+    w_spurious_pass = -1;
+    repeat (2000)
+      @(negedge clk);
+
+    cfg_edge();
+    cfg_rst_n = 1'b0;
+    cfg_cycles(3);
+    cfg_rst_n = 1'b1;
+    read_expect(REG_STATUS, 32'h24, RESP_OKAY, "STATUS in the first cycle after the configuration reset");
+    if (irq !== 1'b0)
+      fail("irq high after the configuration reset");
+    read_expect(REG_CONTROL, 32'h0, RESP_OKAY, "CONTROL after the configuration reset");
+    write_expect(REG_IRQ_ENABLE, 32'h3, RESP_OKAY, "IRQ_ENABLE after the configuration reset");
+    restart_token(token_b, "after the configuration reset", -1);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
-  string       run_case;
-  logic [31:0] run_irq_enable;
+  logic [31:0] bench_seed;
+
+  // Knobs and counters that a section starts from. Sources stay disarmed
+  // until the section arms them after its power-on reset.
+  function automatic void clear_bench_state();
+    random_state          = bench_seed;
+    w_armed               = 1'b0;
+    a_armed               = 1'b0;
+    w_gap_per_mille       = 0;
+    w_gap_min             = 0;
+    w_gap_max             = 0;
+    w_bubbles             = 1'b0;
+    w_early_last_pass     = -1;
+    w_early_beats         = COLUMNS - 1;
+    w_spurious_pass       = -1;
+    w_spurious_beat       = -1;
+    w_watch_pass          = -1;
+    w_watch_beat          = -1;
+    check_pass_limit      = MAX_PASSES;
+    q_check_limit         = MAX_Q_WORDS;
+    kv_check_limit        = MAX_KV_WORDS;
+    layer_origin          = 0;
+    irq_rise_edge         = -1;
+    w_hold_in_reset       = 1'b0;
+    q_ready_percent       = 100;
+    q_check               = 1'b1;
+    aw_ready_percent      = 100;
+    w_ready_percent       = 100;
+    b_delay_max           = 0;
+    b_hold                = 1'b0;
+    kv_check              = 1'b1;
+    error_write[0]        = -1;
+    error_write[1]        = -1;
+    error_resp[0]         = RESP_OKAY;
+    error_resp[1]         = RESP_OKAY;
+    max_outstanding       = 0;
+    drain_check           = 1'b1;
+    drain_matched         = 0;
+    skid_writes           = 0;
+    irq_must_be_low       = 1'b0;
+    reset_with_access     = 1'b0;
+    spacing_check         = 1'b0;
+    traffic_on            = 1'b0;
+    traffic_accesses      = 0;
+    traffic_in_drain      = 0;
+    cos_override_index    = -1;
+    cos_override_value    = '0;
+    versions              = 0;
+    current_position      = 0;
+    kv_memory.delete();
+  endfunction
+
+  // One section: a case from power-on reset to its final checks, with its
+  // own cycle limit
+  task automatic run_section(input string name);
+    string       section_case;
+    logic [31:0] irq_enable;
+    longint      section_cycles;
+
+    section_name = name;
+    clear_bench_state();
+    irq_enable = 32'h3;
+    case (name)
+      "workload":     begin section_case = "layer64";  section_cycles = 140000; end
+      "review":       begin section_case = "short3";   section_cycles = 40000;  end
+      "advance":      begin section_case = "advance";  section_cycles = 50000;  end
+      "backpressure": begin section_case = "short3";   section_cycles = 60000;  irq_enable = 32'h0; end
+      "skid":         begin section_case = "short3";   section_cycles = 80000;  end
+      "framing":      begin section_case = "short3";   section_cycles = 60000;  irq_enable = 32'h1; end
+      "collisions":   begin section_case = "advance";  section_cycles = 60000;  end
+      "core_reset":   begin section_case = "advance";  section_cycles = 80000;  end
+      "cfg_reset":    begin section_case = "short3";   section_cycles = 60000;  end
+      "extremes":     begin section_case = "extremes"; section_cycles = 40000;  end
+      "lookup":       begin section_case = "long3";    section_cycles = 70000;  end
+      "handover":     begin section_case = "handover"; section_cycles = 60000;  end
+      "errors":       begin section_case = "errors";   section_cycles = 260000; irq_enable = 32'h13; end
+      default: begin
+        fail($sformatf("unknown section %s", name));
+        finish_run();
+      end
+    endcase
+    watchdog_cycles = cycle + section_cycles;
+    start_run(section_case, irq_enable);
+
+    case (name)
+      "workload":     test_workload();
+      "review":       test_review();
+      "advance":      test_advance();
+      "backpressure": test_backpressure();
+      "skid":         test_skid();
+      "framing":      test_framing();
+      "collisions":   test_collisions();
+      "core_reset":   test_core_reset();
+      "cfg_reset":    test_cfg_reset();
+      "extremes":     test_extremes();
+      "lookup":       test_lookup();
+      "handover":     test_handover();
+      "errors":       test_errors();
+      default:        ;
+    endcase
+    run_to_end();
+
+    if (q_ready_percent == 100 && aw_ready_percent == 100 && w_ready_percent == 100 && b_delay_max == 0)
+      check_first_outputs();
+
+    case (name)
+      "workload":     report_workload();
+      "advance":      if (advances_seen == 0) fail("the advance case carried no advance flag");
+      "backpressure": note($sformatf("at most %0d KV writes were outstanding", max_outstanding));
+      "errors":       check_kv_image("KV memory after the recoveries");
+      "collisions": begin
+        note($sformatf("%0d table accesses near a drain or advance, %0d inside a drain", traffic_accesses,
+                       traffic_in_drain));
+        if (traffic_in_drain == 0)
+          fail("no table access met a drain");
+      end
+      default:        ;
+    endcase
+    final_checks(32'h4);
+    if (error_count == 0)
+      note($sformatf("%0d passes, %0d query words, %0d KV writes and %0d drain writes checked", case_passes,
+                     q_index, kv_index, drain_matched));
+  endtask
+
+  string run_sections [$];
 
   initial begin
     rst_n          = 1'b0;
@@ -2212,114 +3002,50 @@ module poteau_qkv_tb;
     cfg_reset_sampled     = 1'b0;
     cfg_reset_edges       = 0;
     outputs_known         = 1'b0;
-    w_armed               = 1'b0;
-    a_armed               = 1'b0;
-    w_gap_per_mille       = 0;
-    w_gap_min             = 0;
-    w_gap_max             = 0;
-    w_bubbles             = 1'b0;
-    w_early_last_pass     = -1;
-    w_hold_in_reset       = 1'b0;
-    q_ready_percent       = 100;
-    q_check               = 1'b1;
-    aw_ready_percent      = 100;
-    w_ready_percent       = 100;
-    b_delay_max           = 0;
-    b_hold                = 1'b0;
-    kv_check              = 1'b1;
-    error_write[0]        = -1;
-    error_write[1]        = -1;
-    error_resp[0]         = RESP_OKAY;
-    error_resp[1]         = RESP_OKAY;
-    max_outstanding       = 0;
-    drain_check           = 1'b1;
-    drain_matched         = 0;
-    skid_writes           = 0;
-    irq_must_be_low       = 1'b0;
-    reset_with_access     = 1'b0;
-    spacing_check         = 1'b0;
-    traffic_on            = 1'b0;
-    traffic_accesses      = 0;
-    traffic_in_drain      = 0;
-    cos_override_index    = -1;
-    cos_override_value    = '0;
-    versions              = 0;
-    current_position      = 0;
+    irq_before            = 1'b0;
+    section_name          = "";
     foreach (staging_inst[i, j])
       staging_inst[i][j] = "";
 
-    run_irq_enable = 32'h3;
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    random_state = 32'h2545_F491;
+    bench_seed = 32'h2545_F491;
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed) && seed != 0)
-        random_state = seed;
+        bench_seed = seed;
     end
+    clear_bench_state();
 
+    // The errors run takes the handover case first, which keeps the list
+    // within the twelve runs that sign-off accepts.
     case (test_name)
-      "workload":     begin run_case = "layer64";  watchdog_cycles = 140000; end
-      "review":       begin run_case = "short3";   watchdog_cycles = 40000;  end
-      "advance":      begin run_case = "advance";  watchdog_cycles = 50000;  end
-      "backpressure": begin run_case = "short3";   watchdog_cycles = 60000;  run_irq_enable = 32'h0; end
-      "skid":         begin run_case = "short3";   watchdog_cycles = 80000;  end
-      "framing":      begin run_case = "short3";   watchdog_cycles = 60000;  run_irq_enable = 32'h1; end
-      "collisions":   begin run_case = "advance";  watchdog_cycles = 60000;  end
-      "core_reset":   begin run_case = "advance";  watchdog_cycles = 80000;  end
-      "cfg_reset":    begin run_case = "short3";   watchdog_cycles = 60000;  end
-      "extremes":     begin run_case = "extremes"; watchdog_cycles = 40000;  end
-      "lookup":       begin run_case = "long3";    watchdog_cycles = 70000;  end
+      "workload", "review", "advance", "backpressure", "skid", "framing", "collisions", "core_reset",
+      "cfg_reset", "extremes", "lookup":
+        run_sections = '{test_name};
+      "errors": begin
+        run_sections  = '{"handover", "errors"};
+        time_limit_us = 300;
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
-    start_run(run_case, run_irq_enable);
-
-    case (test_name)
-      "workload":     test_workload();
-      "review":       test_review();
-      "advance":      test_advance();
-      "backpressure": test_backpressure();
-      "skid":         test_skid();
-      "framing":      test_framing();
-      "collisions":   test_collisions();
-      "core_reset":   test_core_reset();
-      "cfg_reset":    test_cfg_reset();
-      "extremes":     test_extremes();
-      "lookup":       test_lookup();
-      default:        ;
-    endcase
-    run_to_end();
-
-    if (q_ready_percent == 100 && aw_ready_percent == 100 && w_ready_percent == 100 && b_delay_max == 0)
-      check_first_outputs();
-
-    case (test_name)
-      "workload":     report_workload();
-      "advance":      if (advances_seen == 0) fail("the advance case carried no advance flag");
-      "backpressure": note($sformatf("at most %0d KV writes were outstanding", max_outstanding));
-      "collisions": begin
-        note($sformatf("%0d table accesses near a drain or advance, %0d inside a drain", traffic_accesses,
-                       traffic_in_drain));
-        if (traffic_in_drain == 0)
-          fail("no table access met a drain");
-      end
-      default:        ;
-    endcase
-    final_checks(32'h4);
-    if (error_count == 0)
-      note($sformatf("%0d passes, %0d query words, %0d KV writes and %0d drain writes checked", case_passes,
-                     q_index, kv_index, drain_matched));
+    foreach (run_sections[i])
+      run_section(run_sections[i]);
     finish_run();
   end
 
   // Watchdog on simulated time, for a run whose clock or control thread stops.
+  int time_limit_us = 150;
+
   initial begin
-    #(150us);
+    #1ps;
+    for (int i = 0; i < time_limit_us; i++)
+      #(1us);
     fail("watchdog: simulated time limit reached");
     finish_run();
   end

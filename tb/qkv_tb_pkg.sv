@@ -39,6 +39,8 @@ package qkv_tb_pkg;
   localparam int STATUS_AXI_ERR     = 1;
   localparam int STATUS_STATE_VALID = 2;
   localparam int STATUS_CORE_RESET  = 3;
+  localparam int STATUS_KEY_ERR     = 4;
+  localparam int STATUS_UNFRAMED    = 5;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

@@ -308,12 +308,90 @@ def case_long3():
                 step_sin=step_sin, pages=page_table(draw), position=15)
 
 
+# ----------------------------------------------------------------------------
+# handover: one layer whose first KV words come from the last group
+# ----------------------------------------------------------------------------
+
+def case_handover():
+    draw = Draw(0x68616E64)
+    layer = [
+        [(KIND_QUERY, 6, 0), (KIND_QUERY, 6, 32), (KIND_QUERY, 6, 8), (KIND_KEY, 2, 24)],
+        [(KIND_VALUE, 2, 24), (KIND_QUERY, 6, 40), (KIND_KEY, 2, 56), (KIND_VALUE, 2, 56)],
+    ]
+
+    vector = ActivationSource(draw.word())
+    sigma = spread(vector)
+    passes = []
+    for index, groups in enumerate(layer):
+        flags = dict(first=index == 0, last=index == len(layer) - 1, layer=9)
+        passes.append((header(spread_scales(draw, sigma, 42.0, (19, 20, 21)), groups, **flags),
+                       WeightSource(draw.word())))
+
+    state_cos, state_sin = state_tables(203)
+    step_cos, step_sin = step_tables()
+    return Case(lanes=LANES, passes=passes, vectors=[vector],
+                state_cos=state_cos, state_sin=state_sin, step_cos=step_cos,
+                step_sin=step_sin, pages=page_table(draw), position=203)
+
+
+# ----------------------------------------------------------------------------
+# errors: two tokens, a third address key and passes for framing faults
+# ----------------------------------------------------------------------------
+
+def case_errors():
+    draw = Draw(0x65727273)
+    query, key, value = KIND_QUERY, KIND_KEY, KIND_VALUE
+    # Layer 0 advances twice before its last pass, so its fourth pass brings a
+    # third key. Layer 3 opens with an empty column 0, and layer 4 ends the
+    # first token.
+    layers = [
+        (3, [dict(groups=[(query, 0, 0), (key, 1, 8), (query, 0, 32), (value, 1, 16)]),
+             dict(groups=[(key, 1, 40), (query, 1, 0), (value, 1, 48), (query, 1, 32)], advance=True),
+             dict(groups=[(key, 2, 0), (value, 2, 8), (query, 2, 0), (query, 2, 8)], advance=True),
+             dict(groups=[(query, 3, 0), (query, 3, 8), (key, 2, 32), (value, 2, 40)]),
+             dict(groups=[(query, 4, 16), (value, 3, 24), (query, 4, 48), (key, 3, 56)])]),
+        (4, [dict(groups=[(query, 5, 0), (key, 0, 16), (value, 0, 16), (query, 5, 32)]),
+             dict(groups=[(query, 6, 8), (key, 1, 24), (value, 1, 24), (query, 6, 40)]),
+             dict(groups=[(query, 7, 0), (query, 7, 32), (key, 3, 8), (value, 3, 8)])]),
+        (5, [dict(groups=[(key, 0, 0), (query, 8, 0), (query, 8, 8), (value, 0, 0)]),
+             dict(groups=[(query, 9, 16), (key, 3, 16), (value, 3, 16), (query, 9, 48)]),
+             dict(groups=[(value, 2, 56), (query, 10, 0), (key, 2, 56), (query, 10, 32)]),
+             dict(groups=[(query, 11, 0), (query, 11, 8), (query, 11, 32), (query, 11, 40)])]),
+        (6, [dict(groups=[(query, 12, 0), (key, 1, 32), (value, 1, 32), (query, 12, 32)], window=(1, 2047)),
+             dict(groups=[(key, 2, 48), (value, 2, 48), (query, 13, 8), (query, 13, 40)])]),
+        (7, [dict(groups=[(key, 3, 0), (value, 3, 0), (query, 14, 0), (query, 14, 32)]),
+             dict(groups=[(query, 15, 8), (value, 0, 40), (key, 0, 40), (query, 15, 40)], advance=True)]),
+        (8, [dict(groups=[(query, 0, 8), (key, 2, 16), (value, 2, 16), (query, 0, 40)]),
+             dict(groups=[(query, 1, 16), (key, 0, 24), (query, 1, 48), (value, 0, 24)]),
+             dict(groups=[(key, 1, 56), (value, 1, 56), (query, 2, 24), (query, 2, 56)], advance=True)]),
+    ]
+
+    vectors = [ActivationSource(seed) for seed in seeds(draw, len(layers))]
+    passes = []
+    for layer, (field, pass_list) in enumerate(layers):
+        sigma = spread(vectors[layer])
+        for index, settings in enumerate(pass_list):
+            low, high = settings.get("window", (0, 2047))
+            flags = dict(first=index == 0, last=index == len(pass_list) - 1,
+                         advance=settings.get("advance", False), layer=field)
+            passes.append((header(spread_scales(draw, sigma, 42.0, (19, 20, 21)), settings["groups"],
+                                  **flags), WeightSource(draw.word(), low, high)))
+
+    state_cos, state_sin = state_tables(46)
+    step_cos, step_sin = step_tables()
+    return Case(lanes=LANES, passes=passes, vectors=vectors,
+                state_cos=state_cos, state_sin=state_sin, step_cos=step_cos,
+                step_sin=step_sin, pages=page_table(draw), position=46)
+
+
 CASES = {
     "layer64": case_layer64,
     "short3": case_short3,
     "advance": case_advance,
     "extremes": case_extremes,
     "long3": case_long3,
+    "handover": case_handover,
+    "errors": case_errors,
 }
 
 

@@ -13,7 +13,7 @@ from poteau_model.casefile import check_folder, read_case, read_hex, render_case
 
 CASES = REPOSITORY / "tests" / "cases"
 GENERATOR = CASES / "generate.py"
-NAMES = ("layer64", "short3", "advance", "extremes", "long3")
+NAMES = ("layer64", "short3", "advance", "extremes", "long3", "handover", "errors")
 
 
 def generator(*arguments):

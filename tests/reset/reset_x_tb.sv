@@ -38,6 +38,10 @@ module reset_x_tb;
 
   // Valid inputs are low and ready inputs high. Every data input, the last
   // flags and the scan inputs stay unknown, as a neighbour may leave them.
+  // Outputs left out of the check are payload, which is not defined while its
+  // valid is low (qry_data, m_axi_awaddr, m_axi_wdata and s_axil_rdata), and
+  // scan_out, which carries the chains once layout stitches them and is
+  // checked by the scan shift simulation.
   logic         rst_n;
   logic         cfg_rst_n;
   logic         wgt_ready;
@@ -46,7 +50,13 @@ module reset_x_tb;
   logic [63:0]  qry_data;
   logic         qry_last;
   logic         m_axi_awvalid;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
   logic         m_axi_wvalid;
+  logic [31:0]  m_axi_wstrb;
   logic         m_axi_wlast;
   logic         m_axi_bready;
   logic         s_axil_awready;
@@ -78,15 +88,15 @@ module reset_x_tb;
     .m_axi_awvalid  (m_axi_awvalid),
     .m_axi_awready  (1'b1),
     .m_axi_awaddr   (),
-    .m_axi_awlen    (),
-    .m_axi_awsize   (),
-    .m_axi_awburst  (),
-    .m_axi_awcache  (),
-    .m_axi_awprot   (),
+    .m_axi_awlen    (m_axi_awlen),
+    .m_axi_awsize   (m_axi_awsize),
+    .m_axi_awburst  (m_axi_awburst),
+    .m_axi_awcache  (m_axi_awcache),
+    .m_axi_awprot   (m_axi_awprot),
     .m_axi_wvalid   (m_axi_wvalid),
     .m_axi_wready   (1'b1),
     .m_axi_wdata    (),
-    .m_axi_wstrb    (),
+    .m_axi_wstrb    (m_axi_wstrb),
     .m_axi_wlast    (m_axi_wlast),
     .m_axi_bvalid   (1'b0),
     .m_axi_bready   (m_axi_bready),
@@ -132,7 +142,13 @@ module reset_x_tb;
     if ($isunknown(qry_valid))      names = {names, " qry_valid"};
     if ($isunknown(qry_last))       names = {names, " qry_last"};
     if ($isunknown(m_axi_awvalid))  names = {names, " m_axi_awvalid"};
+    if ($isunknown(m_axi_awlen))    names = {names, " m_axi_awlen"};
+    if ($isunknown(m_axi_awsize))   names = {names, " m_axi_awsize"};
+    if ($isunknown(m_axi_awburst))  names = {names, " m_axi_awburst"};
+    if ($isunknown(m_axi_awcache))  names = {names, " m_axi_awcache"};
+    if ($isunknown(m_axi_awprot))   names = {names, " m_axi_awprot"};
     if ($isunknown(m_axi_wvalid))   names = {names, " m_axi_wvalid"};
+    if ($isunknown(m_axi_wstrb))    names = {names, " m_axi_wstrb"};
     if ($isunknown(m_axi_wlast))    names = {names, " m_axi_wlast"};
     if ($isunknown(m_axi_bready))   names = {names, " m_axi_bready"};
     if ($isunknown(s_axil_awready)) names = {names, " s_axil_awready"};
