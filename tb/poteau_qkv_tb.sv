@@ -449,6 +449,8 @@ module poteau_qkv_tb;
   bit     cfg_reset_sampled;
   int     cfg_reset_edges;
   longint core_reset_last_edge;
+  int     core_reset_edges;
+  bit     aw_attr_at_reset;
   bit     outputs_known;
 
   // weight source
@@ -640,10 +642,15 @@ module poteau_qkv_tb;
       return;
     end
 
-    if (reset_now)
+    if (reset_now) begin
       core_reset_last_edge = cycle;
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+    end
 
     check_reset_outputs(reset_now);
+    check_reset_aw_attr(reset_now);
     check_sram_log();
     weight_step(reset_next, reset_now, edge_next);
     activation_step(reset_next, reset_now, edge_next);
@@ -680,6 +687,25 @@ module poteau_qkv_tb;
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq}))
         fail("unknown AXI4-Lite handshake output or irq");
     end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // AW attributes from a core reset to the first KV write
+  // --------------------------------------------------------------------------
+  // The KV_ATTR reset value holds from the second edge of a core reset, so a
+  // reset of one edge starts no check.
+  function automatic void check_reset_aw_attr(input bit reset_now);
+    if (core_reset_edges == 1)
+      aw_attr_at_reset = 1'b0;
+    else if (core_reset_edges >= 2)
+      aw_attr_at_reset = 1'b1;
+    else if (m_axi_awvalid === 1'b1)
+      aw_attr_at_reset = 1'b0;
+
+    if (aw_attr_at_reset && (m_axi_awcache !== 4'd3 || m_axi_awprot !== 3'd0))
+      fail($sformatf("m_axi_awcache %0d m_axi_awprot %0d %s, expected 3 and 0 (KV_ATTR reset value)",
+                     m_axi_awcache, m_axi_awprot,
+                     reset_now ? "during the core reset" : "after the core reset and before the first KV write"));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -2998,6 +3024,8 @@ module poteau_qkv_tb;
     watchdog_cycles       = 0;
     core_reset_sampled    = 1'b1;
     core_reset_last_edge  = -1;
+    core_reset_edges      = 0;
+    aw_attr_at_reset      = 1'b0;
     cfg_reset_pending     = 1'b1;
     cfg_reset_sampled     = 1'b0;
     cfg_reset_edges       = 0;
