@@ -354,13 +354,17 @@ picture-routed: $(call stage_db,eco)
 # Sign-off
 # ==============================================================================
 
+# After a change that moves the main figures, SIGNOFF_OPTS=--record writes
+# them to runs/signoff.csv, which is then committed with the run record.
+SIGNOFF_OPTS ?=
+
 # The sign-off command, then the project's own checks of what it does not
 # measure: floorplan and scan targets, fanout and threshold share on the
 # placed and routed design, scan shift and four-state reset simulations, the
 # hand-off views in a parent, and the hold buffer count by path class.
 signoff: final views
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory check-placed check-routed clock-tree scan-sim reset-x-sim handoff \
 	    hold-buffers || status=1; \
 	exit $$status
