@@ -105,17 +105,16 @@ model session applies them to the written-back budgets as described above.
 ``build/handoff/handoff.rpt`` gives every slack of both sessions and their
 difference.
 
-The tolerance is 15 ps in either direction. On the signed-off layout the
-model was within 1.6 ps of flat timing on every input group and up to 9.2 ps
-optimistic on the output groups (SS, ``wgt_`` outputs, setup). The outputs
-are the paths on which the model replaces each register's own clock path by
-one clock-tree arc of the clock pin, and on which the pessimism of the clock
-path shared with the budgets' register cannot be removed. The tolerance
-covers this error with room for later layouts and stays below the 21 ps setup
-uncertainty, so a larger difference is reported as a fault of the model
-rather than absorbed by that margin. Applying the block's derates a second
-time moved the output groups by 11 to 22 ps at SS, and the largest of these
-exceeds the tolerance.
+The tolerance is 15 ps in either direction. On the layout of run 13 (commit
+``5a1eb80``) the model was within 1.1 ps of flat timing on every input group
+and up to 13.9 ps optimistic on the output groups (SS, ``m_axi_`` outputs,
+setup). The outputs are the paths on which the model replaces each
+register's own clock path by one clock-tree arc of the clock pin, and on
+which the pessimism of the clock path shared with the budgets' register
+cannot be removed. The tolerance covers this error, with 1.1 ps to spare on
+that layout, and stays below the 21 ps setup uncertainty, so a larger
+difference is reported as a fault of the model rather than absorbed by that
+margin.
 
 ``make handoff-fails`` shows that each part fails on a bad input, listed
 below.
@@ -181,13 +180,27 @@ block uses over both legs, so the parent routes no signals across the block.
 ===================
 
 The specification limits static IR drop to 3% of the supply on each rail.
-The block's analysis assumes 1.5 mW for each 256x64 or 64x256 macro and
-0.5 mW for each smaller one, 13.5 mW in all for the 15 macros, and starts at
-the block's own M9 supply pins. In a hierarchy the drops of the levels add,
-so the 3% is the block's whole budget only if the parent's grid drops nothing
-between its supply and those pins. The parent must allocate the limit between
-its own grid and the block, and the block's share then becomes the block's
-IR limit. The measured drop is kept with the sign-off results.
+The block's analysis starts at its own M9 supply pins and takes each macro's
+power from the macro's typical Liberty view. On the workload of run 13
+(commit ``5a1eb80``) a rotary table draws about 3.9 mW in that view, every
+other macro draws power of the same order, and the 15 macros draw 72.4 mW of
+the block's 119.2 mW at TT. The specification's figures of 1.5 mW for each
+256x64 or 64x256 macro and 0.5 mW for each smaller one (13.5 mW in all) are
+used only for a macro whose Liberty view has no power. The worst drops of
+run 13 are given below. They rest on typical-only macro views and are
+estimates.
+
+=====  ==============  ==========================================
+Rail   Drop            Worst point
+=====  ==============  ==========================================
+VDD    12.1 mV, 1.73%  ``clkbuf_4_2__f_clk``, (24.57, 101.25) um
+VSS    13.1 mV, 1.86%  Cell at (24.435, 100.98) um
+=====  ==============  ==========================================
+
+In a hierarchy the drops of the levels add, so the 3% is the block's whole
+budget only if the parent's grid drops nothing between its supply and those
+pins. The parent must allocate the limit between its own grid and the block,
+and the block's share then becomes the block's IR limit.
 
 6 Sequencer
 ===========
@@ -223,8 +236,9 @@ The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, all
 on the north edge of the west leg. In mode ``shift`` the tester holds
 ``scan_en`` at 1, which also opens every clock gate, and drives ``clk`` and
 ``cfg_clk`` at 100 MHz with aligned rising edges. The chains are stitched in
-layout, so the netlist of ``make final`` is the one to hook up. The rules
-below matter to the test program.
+layout and ordered again inside each chain once the clock trees are built,
+so the netlist of ``make final`` is the one to hook up. The rules below
+matter to the test program.
 
 * Chain lengths differ by at most one flop. The placement stage reports the
   length, the first and last flop and the number of lockup latches of each
@@ -252,7 +266,8 @@ parent should treat them as estimates.
   and the parent's DRC and LVS see them as black boxes.
 * The kit has one extraction model, so the three SPEF files hold the same
   parasitics.
-* The macro powers used for IR drop are the specification's assumptions.
+* The macro powers come from the macros' typical Liberty views, so every
+  power total that includes the macros and every IR drop is an estimate.
 * The timing models cover mode ``func``. Mode ``shift`` is covered by its
   constraints only.
 
@@ -262,15 +277,33 @@ parent should treat them as estimates.
 The routed layout passes through a repair stage (``make eco``) before the
 final stage. It extracts the routed database and times it at both corners.
 Each repair runs only when its own figures miss: slew, capacitance and
-fanout, setup at the slow corner, and hold at either corner against the
-flow's hold margin of 5 ps. Paths from input ports to their port registers
-are held to 10 ps, with delay buffers before the port register, because the
-first closure's sign-off read such a path 3.3 ps below the flow's extracted
-figure. The changed nets are then routed again, and every other
-cell and wire stays in place. ``build/eco/eco.rpt`` gives the figures before
-and after the repair, and ``build/eco/eco_changes.rpt`` lists every inserted,
-removed or resized cell with its old and new cell. When nothing misses, the
-routed database goes to the final stage unchanged.
+fanout, setup at the slow corner, and hold. Hold is repaired at the ports
+first. The stage finds by timing every register pin whose hold path from an
+input port is under 10 ps, so a register behind an enable mux counts too,
+and puts up to three delay buffers (``BUFx2_ASAP7_75t_L``) before each such
+pin. The port paths are held to 10 ps because the sign-off of run 7 (commit
+``0f16c4c``) read such a path 3.3 ps below the flow's extracted figure.
+General hold repair, against the flow's hold margin of 5 ps at either
+corner, runs only if a miss is left after the port step. The changed nets
+are then routed again, and every other cell and wire stays in place.
+``build/eco/eco.rpt`` gives the figures before and after the repair, and
+``build/eco/eco_changes.rpt`` lists every inserted, removed or resized cell
+with its old and new cell. When nothing misses, the routed database goes to
+the final stage unchanged.
+
+On the routed database of run 11, a trial on the frozen netlist without a
+commit of its own, the stage found nothing to repair and passed the database
+on unchanged. On the layout of run 13 (commit ``5a1eb80``) two port paths
+missed at FF. The stage added 102 port delay buffers, resized no cell and
+routed 266 nets again, with the figures below from its own extraction.
+
+=================  ==========  ==========
+Figure             Before      After
+=================  ==========  ==========
+Setup WNS, SS      +19.4 ps    +19.4 ps
+Hold WNS, SS       +8.4 ps     +20.9 ps
+Hold WNS, FF       -0.2 ps     +6.5 ps
+=================  ==========  ==========
 
 A change of function after the layout is frozen is made as an ECO on the
 frozen routed database, so that the abstract, the pins and the parent's

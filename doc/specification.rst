@@ -418,25 +418,35 @@ Macro                Count  Use                          Access pattern         
                                                          configuration accesses
 ===================  =====  ===========================  ====================================  ==========================================
 
-The sizes below are those of the kit LEF, and the powers are the
-specification's assumption for IR analysis (1.5 mW for each 256x64 or 64x256
-macro and 0.5 mW for each smaller one).
+The sizes below are those of the kit LEF. The assumed power is the
+specification's figure for IR analysis (1.5 mW for each 256x64 or 64x256
+macro and 0.5 mW for each smaller one), which the locked limits hold as a
+table of macro powers.
 
-===================  ===============  ==========  ==========
-Macro                Size (um)        Area (um2)  IR power
-===================  ===============  ==========  ==========
+===================  ===============  ==========  =============
+Macro                Size (um)        Area (um2)  Assumed power
+===================  ===============  ==========  =============
 ``fakeram7_64x256``  33.250 x 46.800  1,556.1     1.5 mW
 ``fakeram_256x64``   16.720 x 42.000  702.2       1.5 mW
 ``fakeram7_128x64``  16.720 x 21.600  361.2       0.5 mW
 ``fakeram7_64x21``   5.510 x 11.200   61.7        0.5 mW
 ``fakeram7_256x32``  8.360 x 42.000   351.1       0.5 mW
-===================  ===============  ==========  ==========
+===================  ===============  ==========  =============
 
-The 15 macros cover 7,365 um2 and draw 13.5 mW for IR analysis (six at
-1.5 mW and nine at 0.5 mW). Every macro has only a typical Liberty view.
-Their timing is therefore an estimate, and the constraints derate it by 10%
-in both directions, twice the 5% OCV of the standard cells. Every figure that
-rests on these views is an estimate.
+The 15 macros cover 7,365 um2, and the assumption gives them 13.5 mW (six at
+1.5 mW and nine at 0.5 mW). The sign-off's power and IR analysis use the
+assumed power only for a macro whose Liberty view has no power. Every kit
+macro has power in its typical view, so the analysis takes each macro's power
+from that view instead. On the workload of run 13 (commit ``5a1eb80``) a
+rotary table draws about 3.9 mW, every other macro draws power of the same
+order, and the 15 macros draw 72.4 mW of the block's 119.2 mW at TT. These powers are
+estimates.
+
+Every macro has only a typical Liberty view. Their timing is therefore an
+estimate, and the constraints derate it by 10% in both directions, twice the
+5% OCV of the standard cells. Every figure that rests on these views is an
+estimate, including the macro power, every power total that includes it and
+the IR drop.
 
 9 Clocks
 ========
@@ -546,18 +556,23 @@ Mode       Clocks                            ``scan_en``  Port budgets
 =========  ================================  ===========  ============================
 
 Every flip-flop is a scan flop. Synthesis maps to plain flip-flops, and
-layout replaces each by its scan twin once the outline stands and stitches
-the chains after the first placement. The scan ports ``scan_en``,
-``scan_in[7:0]`` and ``scan_out[7:0]`` are declared in the RTL, which uses
-``scan_en`` only as the test enable of every ICG and ties ``scan_out`` low
-until layout connects it. The chains follow the rules below.
+layout replaces each by its scan twin once the outline stands, stitches the
+chains after the first placement and orders them again once the clock trees
+are built. The scan ports ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``
+are declared in the RTL, which uses ``scan_en`` only as the test enable of
+every ICG and ties ``scan_out`` low until layout connects it. The chains follow the rules below.
 
 * There are 8 chains, from ``scan_in[c]`` to ``scan_out[c]``, each ending in
   its own output buffer. Their lengths differ by at most one flop, so they are
   balanced well within 5%.
-* Chains are ordered by placement. The ``cfg_clk`` flops come first, then the
-  ``clk`` flops, each domain in a serpentine over horizontal strips 8.64 um
-  high from the north edge, so a chain changes clock at most once.
+* Chains are first ordered by placement. The ``cfg_clk`` flops come first,
+  then the ``clk`` flops, each domain in a serpentine over horizontal strips
+  8.64 um high from the north edge, so a chain changes clock at most once.
+* After the clock trees are built, the flops inside each chain are taken
+  again leaf by leaf of the tree. A chain keeps its flops, its lockup latch
+  and the first and last flop of each domain. This is done because a shift
+  hop between two leaves carries their skew and often needs a hold buffer,
+  where a hop within one leaf does not.
 * The kit's scan flops have only a QN output and no reset, so each flop's
   ``SI`` is driven from the previous flop's ``QN`` and the chains invert.
   Resets are synchronous for the same reason.
@@ -571,10 +586,11 @@ until layout connects it. The chains follow the rules below.
 =========
 
 ``LANES`` = 64 was chosen from the first synthesis of the full design at 64
-lanes, which gave 55,618 cells (42,616 logic, 12,978 registers, 9 clock
-gates and 15 macros) and 8,285 um2 of standard cells. The RTL was frozen at
-commit ``936c3f2``, and the area report of its synthesis gives the figures
-below.
+lanes (run 1, commit ``543c391``), which gave 55,618 cells (42,616 logic,
+12,978 registers, 9 clock gates and 15 macros) and 8,285 um2 of standard
+cells. The RTL was frozen at commit ``936c3f2``, and the area report of its
+synthesis (run 2) gives the figures below, which are kept as the record of
+the freeze.
 
 =================  ========  ===========
 Class              Cells     Area (um2)
@@ -587,14 +603,21 @@ Standard cells     53,181    8,103
 =================  ========  ===========
 
 The macro area here is that of the Liberty views, and the floorplan uses the
-7,365 um2 of the LEF footprints. The specification estimates about 80,000
-placed cells. The placed design of the first whole sign-off run holds 65,919
-cells, with scan flops, port buffers, hold buffers and repair buffers, so
-even the largest accepted lane count stays about 18% below the estimate.
-A lower lane count would only move further away, and the design is neither
-padded nor cut to reach the estimate. The 9 clock gates are the 4 shadow
-gates, 3 header capture gates, the drain datapath gate and the configuration
+7,365 um2 of the LEF footprints. The 9 clock gates are the 4 shadow gates,
+3 header capture gates, the drain datapath gate and the configuration
 register gate.
+
+After the freeze the RTL was changed (commit ``020a236``) to report framing
+loss and a third address key, as the Poteau-QKV Interface gives in section 8.
+Its netlist, as the sign-off of run 13 (commit ``5a1eb80``) counts it, has
+54,092 cells and 12,814 registers, with 9,115.6 um2 of standard cells at the
+size of their scan twins.
+
+The specification estimates about 80,000 placed cells. The placed design of
+run 13 holds 61,875 cells, with scan flops, port buffers, hold buffers and
+repair buffers, so even the largest accepted lane count stays about 23% below
+the estimate. A lower lane count would only move further away, and the
+design is neither padded nor cut to reach the estimate.
 
 13 Floorplan
 ============
@@ -613,21 +636,26 @@ A was set to the cell and macro area over a starting utilization of 63%,
 with flip-flops counted at the size of their scan twins, and the core corners
 were snapped to sites and rows. The outline was fixed so at RTL freeze from
 the netlist of commit ``936c3f2`` (floorplan report), and the floorplan stage
-now reads the frozen box and notch from its settings. A later netlist changes
-only the utilization. The table below gives the outline beside the trial
-netlist's.
+now reads the frozen box and notch from its settings and reports the
+utilization. A later netlist changes only the utilization. The table below
+gives the outline of the trial netlist (run 1, commit ``543c391``), the
+outline frozen from the netlist of the RTL freeze (run 2, commit
+``936c3f2``), and the current netlist on the frozen outline (run 13, commit
+``5a1eb80``).
 
-==========================  ====================  ====================
-Quantity                    Trial netlist         RTL freeze
-==========================  ====================  ====================
-Standard cells (scan size)  9,231 um2             9,036 um2
-Macros (LEF)                7,365 um2             7,365 um2
-Box W x H                   230.148 x 143.910 um  228.798 x 143.100 um
-Notch                       92.070 x 64.800 um    91.530 x 64.530 um
-Die area of the L           n/a                   26,835 um2
-L core area                 26,351 um2            26,036 um2
-Starting utilization        63.0%                 63.0%
-==========================  ====================  ====================
+==========================  ====================  ====================  ====================
+Quantity                    Trial netlist         RTL freeze            Current netlist
+==========================  ====================  ====================  ====================
+Standard cells (scan size)  9,231 um2             9,036 um2             9,115.6 um2
+Macros (LEF)                7,365 um2             7,365 um2             7,365 um2
+Box W x H                   230.148 x 143.910 um  228.798 x 143.100 um  228.798 x 143.100 um
+Notch                       92.070 x 64.800 um    91.530 x 64.530 um    91.530 x 64.530 um
+Die area of the L           n/a                   26,835 um2            26,835 um2
+L core area                 26,351 um2            26,036 um2            26,036 um2
+Starting utilization        63.0%                 63.0%                 63.3%
+==========================  ====================  ====================  ====================
+
+After routing, the cells and macros of run 13 fill 66.3% of the L core.
 
 The notch is 0.40 W by 0.45 H to within the row and site grid. It holds no
 rows, a hard placement blockage, a routing obstruction on every routing layer
@@ -696,9 +724,25 @@ M8     Supply straps             1.600       21.6
 M9     Supply straps and pins    1.600       21.6
 =====  ========================  ==========  =========
 
+Every macro has M5 straps of its own (0.120 um wide at a 1.08 um pitch),
+tied to its M4 supply bars and to the core's M6 straps. The six rotary tables
+(``fakeram7_64x21``) draw about as much as a large macro on a small
+footprint, so they have a grid of their own above these straps, listed
+below. It takes their current straight up to the core's M8 straps, with vias
+at a cut pitch of 0.114 um from M6 up.
+
+=====  ========================  ==========  =========
+Layer  Use                       Width (um)  Pitch (um)
+=====  ========================  ==========  =========
+M6     Straps over each table    0.288       2.7
+M7     Straps over each table    0.544       2.688
+=====  ========================  ==========  =========
+
 Tap cells stand every 25 um. Signals use M1 to M7, with routing on M2 to M7
 and clock wires on M4 to M7. Static IR drop is at most 3% of the supply on
-each rail, with the macro powers of section 8.
+each rail. The sign-off analysis takes each macro's power from its typical
+Liberty view, as section 8 describes, so the drops that it reports are
+estimates.
 
 14 Clock trees
 ==============
@@ -709,9 +753,15 @@ root and ``BUFx4f``, ``BUFx6f`` and ``BUFx12f`` below it, to a skew target of
 ``cfg_clk`` through the register gate, so each gated branch is part of its
 clock's tree. The SRAM clock pins are taken off the nets before the
 trees are built, because the tree builder would otherwise give the macros a
-tree of their own that runs ahead of the registers. Each then joins the
-nearest leaf of the register tree on its own branch, so a gated clock stays
-gated.
+tree of their own that runs ahead of the registers. Each pin then gets a
+clock buffer of its own, driven from the register tree two levels above the
+leaf of its own branch that lies nearest the macro (setting
+``sram_clock_lead``, 2), so a gated clock stays gated. The macros are thus
+clocked earlier than the registers that drive their inputs. Their typical
+views ask 50 ps of input hold at every corner, and the earlier clock turns
+that requirement into slack instead of hold buffers. The spread of clock arrival
+over registers and SRAM clock pins is wider than the skew among the
+registers for the same reason.
 
 The port budgets count from the mean clock arrival at the registers, which
 the constraints measure on the built tree. A port register whose clock
@@ -751,13 +801,13 @@ Drivers are ``BUFx2_ASAP7_75t_L`` and loads are 5 fF. Hold uncertainty is
 
 The other margins derived in this specification are gathered below.
 
-======================================  ===========================  =======
-Margin                                  Value                        Section
-======================================  ===========================  =======
-Stream cycles under the 100,000 limit   1,552 cycles at 64 lanes     1
-Header bits unused                      119 at 64 lanes              4.2
-Drain latency under the limit of 11     0 edges (word B at 11)       5.2
-Advance end before the next state read  More than 1,800 edges        5.3
-Skid FIFO entries never used            2 of 64                      6
-Starting utilization                    63.0% against 63%            13.1
-======================================  ===========================  =======
+======================================  ==============================================  =======
+Margin                                  Value                                           Section
+======================================  ==============================================  =======
+Stream cycles under the 100,000 limit   1,552 cycles at 64 lanes                        1
+Header bits unused                      119 at 64 lanes                                 4.2
+Drain latency under the limit of 11     0 edges (word B at 11)                          5.2
+Advance end before the next state read  More than 1,800 edges                           5.3
+Skid FIFO entries never used            2 of 64                                         6
+Starting utilization                    63.3% against 63% (run 13, commit ``5a1eb80``)  13.1
+======================================  ==============================================  =======
