@@ -8,7 +8,7 @@ Poteau-QKV Run Records
 Every layout run that decided something is listed below, failed ones too.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty, as the router's own timer reports it after
-detailed routing. Sign-off figures, where a run had one, are in its record.
+detailed routing, or after the ECO stage from run 12 on. Sign-off figures, where a run had one, are in its record.
 Area is the standard-cell area of the final database without fill and taps.
 
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
@@ -21,9 +21,24 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 5      6cbddfb   detailed route  +9.9     0        +6.7     0         0      n/a       ``first_signoff.rst``
 6      082c450   sign-off        +10.2    0        +7.0     0         0      10,242    ``second_signoff.rst``
 7      0f16c4c   sign-off PASS   +10.2    0        +7.0     0         0      10,242    ``second_signoff.rst``
+8      trial     detailed route  n/a      0        n/a      0         0      n/a       ``closure_signoff.rst``
+9      trial     detailed route  +12.2    0        n/a      0         0      n/a       ``closure_signoff.rst``
+10     trial     detailed route  +12.0    0        n/a      0         0      n/a       ``closure_signoff.rst``
+11     trial     ECO stage       +15.0    0        +7.4     0         0      n/a       ``closure_signoff.rst``
+12     020a236   part sign-off   +20.0    0        +5.8     0         0      n/a       ``closure_signoff.rst``
+13     5a1eb80   sign-off        +19.4    0        +6.5     0         0      9,886     ``closure_signoff.rst``
+14     f21a9f0   sign-off PASS   +19.4    0        +6.5     0         0      9,886     ``closure_signoff.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
 removed, and its sign-off slack was +17.4 ps setup and +1.7 ps hold. Runs 3
 and 4 were trials in build folders of their own, one change each on
 the way to commit ``6cbddfb``, and their record is that of run 2.
+
+Runs 8 to 11 were trials on the frozen netlist of run 6, in build folders of
+their own. Run 12 laid out the RTL and flow of commit ``020a236``, and was
+judged with part of the sign-off checks. Runs 13
+and 14 were whole ``make signoff`` runs from clean checkouts, on the same
+layout. Run 13 failed only the record check, because the cell area and the
+wire length had moved by more than 2% since run 7. Run 14 recorded the new
+figures.

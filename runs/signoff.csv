@@ -1,16 +1,16 @@
 name,figure,value
 poteau_qkv,bench_lanes,64
 poteau_qkv,bench_layer_cycles,98792
-poteau_qkv,cell_area_um2,10242
+poteau_qkv,cell_area_um2,9885.55
 poteau_qkv,core_area_um2,31942.4
 poteau_qkv,die_area_um2,32741
 poteau_qkv,excepted_endpoints,0
 poteau_qkv,exceptions,2
-poteau_qkv,hold_slack_ns,0.001735
+poteau_qkv,hold_slack_ns,0.006348
 poteau_qkv,layer_cycles_at_64_lanes,98792
 poteau_qkv,period_ns,0.709
-poteau_qkv,power_mw,120.592
-poteau_qkv,setup_slack_ns,0.017447
-poteau_qkv,synth_cells,53181
-poteau_qkv,timed_endpoints,54508
-poteau_qkv,wire_length_um,413268
+poteau_qkv,power_mw,119.158
+poteau_qkv,setup_slack_ns,0.026146
+poteau_qkv,synth_cells,54092
+poteau_qkv,timed_endpoints,54540
+poteau_qkv,wire_length_um,402393
