@@ -254,7 +254,22 @@ $(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: $(STAMPS)/views
 $(VIEWS_DIR)/$(DESIGN_TOP).%.lib: $(STAMPS)/views
 	$(call view_run,$*)
 
-views: $(VIEW_FILES)
+# The reference model ships as a zip archive that Python imports from
+# PYTHONPATH, so the parent's testbench needs no installer.
+MODEL_PACKAGE := $(VIEWS_DIR)/poteau_model.zip
+MODEL_SOURCES := $(sort $(wildcard model/poteau_model/*.py))
+
+$(eval $(call stamp_rule,model_package,$(MODEL_SOURCES),python3))
+
+$(MODEL_PACKAGE): $(STAMPS)/model_package
+	@mkdir -p $(VIEWS_DIR)
+	python3 -c 'import sys, os, zipfile; \
+	    archive = zipfile.ZipFile(sys.argv[1], "w", zipfile.ZIP_DEFLATED); \
+	    [archive.write(name, "poteau_model/" + os.path.basename(name)) for name in sys.argv[2:]]; \
+	    archive.close()' $@ $(MODEL_SOURCES)
+	PYTHONPATH=$@ python3 -c 'import poteau_model'
+
+views: $(VIEW_FILES) $(MODEL_PACKAGE)
 
 # ==============================================================================
 # Hand-off check

@@ -73,7 +73,9 @@ derates, and the parent must not derate the block again.
 
 The Python reference model (package ``poteau_model``) and its case folders go
 with the views. The model computes every output word bit for bit from a
-stream of passes.
+stream of passes. ``make views`` also writes the package as
+``build/views/poteau_model.zip``, which Python imports with the archive on
+``PYTHONPATH`` (``PYTHONPATH=poteau_model.zip python3 -m poteau_model FOLDER``).
 
 2.1 Hand-off check
 ------------------
