@@ -28,6 +28,9 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 12     020a236   part sign-off   +20.0    0        +5.8     0         0      n/a       ``closure_signoff.rst``
 13     5a1eb80   sign-off        +19.4    0        +6.5     0         0      9,886     ``closure_signoff.rst``
 14     f21a9f0   sign-off PASS   +19.4    0        +6.5     0         0      9,886     ``closure_signoff.rst``
+15     39854be   release PASS    +19.4    0        +6.5     0         0      9,886     ``closure_signoff.rst``
+16     6ab3b5e   sign-off PASS   +19.4    0        +6.5     0         0      9,886     ``closure_signoff.rst``
+17     6ab3b5e   release PASS    +19.4    0        +6.5     0         0      9,886     ``closure_signoff.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -42,3 +45,8 @@ and 14 were whole ``make signoff`` runs from clean checkouts, on the same
 layout. Run 13 failed only the record check, because the cell area and the
 wire length had moved by more than 2% since run 7. Run 14 recorded the new
 figures.
+
+Run 15 judged the checkout of run 14 with the release bars once the record
+was committed. Runs 16 and 17 are the ``make signoff`` and the release run
+of release 1.0 from a clean checkout of commit ``6ab3b5e``, which adds the
+model package to the views.

@@ -1,5 +1,5 @@
 ==========================================
-Runs 8 to 15: Closure Against the Outline
+Runs 8 to 17: Closure Against the Outline
 ==========================================
 
 1 Runs
@@ -223,3 +223,28 @@ and the fakeram macros were taken as their LEF pins. The DRC deck ran on a
 sample of the die's windows. The stall fanout is at its limit of 48 sinks.
 The timing model is 13.9 ps optimistic against flat timing on the ``m_axi_``
 output setup at SS, within the 15 ps tolerance of the integration notes.
+
+9 Release
+=========
+
+Run 15 judged the checkout of run 14, with ``runs/signoff.csv`` committed
+(commit ``39854be``), with ``signoff run signoff/poteau_qkv.toml --release``,
+and gave SIGNOFF PASS with 29 checks passed in 38 minutes. Commit ``6ab3b5e`` then added the reference model package to ``make views``
+and changed no design file. Release 1.0 is that commit. From a clean
+checkout of it, ``make signoff`` (run 16, 38 minutes) and then the
+release run (run 17, 36 minutes) ended as below. The own checks passed,
+and every figure equals that of run 14. ``make signoff``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS poteau_qkv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    handoff_compare: PASS 40 slacks within 15 ps, largest 13.87 ps
+
+The release run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS poteau_qkv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The continuous-integration script (``.ci/run``) passed all 16 steps on
+another clean checkout of commit ``6ab3b5e`` with an empty home folder, in
+about 17 minutes while run 16 was under way.
