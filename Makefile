@@ -142,7 +142,7 @@ equivalence: $(REFERENCE_V) $(NETLIST)
 # Every file in flow/ that is not a stage script is a setting of every stage,
 # but for the scripts that only read a finished layout.
 STAGES       := floorplan place cts route eco final
-LAYOUT_READERS := flow/gds.py flow/views.tcl flow/picture.tcl flow/palette.py
+LAYOUT_READERS := flow/gds.py flow/views.tcl flow/liberty_derate.py flow/picture.tcl flow/palette.py
 FLOW_SHARED   = $(filter-out $(STAGES:%=flow/%.tcl) $(LAYOUT_READERS),$(wildcard flow/*))
 stage_db      = $(BUILD)/$(1)/$(DESIGN_TOP).odb
 
@@ -234,7 +234,7 @@ VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_TOP).lef \
                 $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN_TOP).%.sdc) \
                 $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP).%.lib)
 
-$(eval $(call stamp_rule,views,$(call stage_db,final) flow/views.tcl $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT),$(PNR) $(PNR_OPTS) $(shell $(PNR) --version)))
+$(eval $(call stamp_rule,views,$(call stage_db,final) flow/views.tcl flow/liberty_derate.py $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT),$(PNR) $(PNR_OPTS) $(shell $(PNR) --version)))
 
 # Every view is written in a session of its own.
 # $(call view_run,VIEW)
@@ -251,8 +251,11 @@ $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(STAMPS)/views
 $(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: $(STAMPS)/views
 	$(call view_run,$*)
 
+# The model writer leaves the derates out of the clock-to-output arcs, so
+# each corner's arcs are scaled by the ratio measured in its session.
 $(VIEWS_DIR)/$(DESIGN_TOP).%.lib: $(STAMPS)/views
 	$(call view_run,$*)
+	python3 flow/liberty_derate.py --liberty $(VIEWS_DIR)/$*.written.lib --arrivals $(VIEWS_DIR)/$*.arrivals --output $@
 
 # The reference model ships as a zip archive that Python imports from
 # PYTHONPATH, so the parent's testbench needs no installer.
@@ -278,7 +281,10 @@ views: $(VIEW_FILES) $(MODEL_PACKAGE)
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_CASES     := tests/cases/handoff
 HANDOFF_CORNERS   := slow fast
-HANDOFF_TOLERANCE := 15
+HANDOFF_GROUPS    := wgt_ act_ qry_ m_axi_ s_axil_
+# Model slack less flat slack, in ps
+HANDOFF_OPTIMISM  := 1
+HANDOFF_PESSIMISM := 15
 
 # The routed database needs the layout tool. The parent sessions use plain
 # OpenROAD, as a parent flow would.
@@ -290,6 +296,8 @@ define handoff_timing
 	    $(if $(filter flat,$(1)),$(PNR) $(PNR_OPTS),openroad -no_init -exit) checks/handoff_timing.tcl \
 	    > $(HANDOFF_DIR)/$(1).$(2).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1).$(2).log; exit 1; }
 endef
+
+HANDOFF_BOUNDS = --groups $(HANDOFF_GROUPS) --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM)
 
 # $(call handoff_place,STANDIN_LEF)
 handoff_place = VIEWS_DIR=$(VIEWS_DIR) STANDIN_LEF=$(1) openroad -no_init -exit checks/handoff_place.tcl
@@ -314,13 +322,15 @@ handoff: $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/model.%.r
 	@$(call handoff_place,$(HANDOFF_CASES)/dma_standin.lef) > $(HANDOFF_DIR)/place.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/place.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/place.log
-	python3 checks/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --output $(HANDOFF_DIR)/handoff.rpt \
+	python3 checks/handoff_compare.py $(HANDOFF_BOUNDS) --output $(HANDOFF_DIR)/handoff.rpt \
 	    $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(HANDOFF_DIR)/flat.$(corner).rpt $(HANDOFF_DIR)/model.$(corner).rpt)
 
 # Each part must fail on its bad input: a stand-in 2 um too wide and tall, a
-# GDS with a 1 um M1 box in the middle of the notch, and a model report with
-# one group's setup slack moved by 20 ps.
-HANDOFF_FAULTS := $(HANDOFF_DIR)/faults
+# GDS with a 1 um M1 box in the middle of the notch, a model report with one
+# group's setup slack moved by 20 ps, reports without the s_axil_ outputs,
+# and the reports of release 1.0, whose model was optimistic.
+HANDOFF_FAULTS  := $(HANDOFF_DIR)/faults
+HANDOFF_RELEASE := $(HANDOFF_CASES)/release_1.0
 
 handoff-fails: $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_DIR)/flat.slow.rpt
 	@mkdir -p $(HANDOFF_FAULTS)
@@ -332,9 +342,17 @@ handoff-fails: $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_DIR)/flat.slow.rpt
 	    $(call gds_notch,$(HANDOFF_FAULTS)/notch_shape.gds))
 	awk '$$1 == "group" && $$2 == "qry_" && $$3 == "output" { $$6 = sprintf("%.2f", $$6 + 20) } 1' \
 	    $(HANDOFF_DIR)/flat.slow.rpt > $(HANDOFF_FAULTS)/model_moved.slow.rpt
-	@$(call expect_failure,$(HANDOFF_FAULTS)/compare.log,qry_ output setup differs by 20.00 ps, \
-	    python3 checks/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --output $(HANDOFF_FAULTS)/handoff.rpt \
+	@$(call expect_failure,$(HANDOFF_FAULTS)/compare.log,qry_ output setup is 20.00 ps optimistic, \
+	    python3 checks/handoff_compare.py $(HANDOFF_BOUNDS) --output $(HANDOFF_FAULTS)/handoff.rpt \
 	        --pair slow $(HANDOFF_DIR)/flat.slow.rpt $(HANDOFF_FAULTS)/model_moved.slow.rpt)
+	awk '!($$1 == "group" && $$2 == "s_axil_" && $$3 == "output")' \
+	    $(HANDOFF_DIR)/flat.slow.rpt > $(HANDOFF_FAULTS)/group_missing.slow.rpt
+	@$(call expect_failure,$(HANDOFF_FAULTS)/compare_missing.log,no s_axil_ output group, \
+	    python3 checks/handoff_compare.py $(HANDOFF_BOUNDS) --output $(HANDOFF_FAULTS)/handoff_missing.rpt \
+	        --pair slow $(HANDOFF_FAULTS)/group_missing.slow.rpt $(HANDOFF_FAULTS)/group_missing.slow.rpt)
+	@$(call expect_failure,$(HANDOFF_FAULTS)/compare_release.log,m_axi_ output setup is 13.87 ps optimistic, \
+	    python3 checks/handoff_compare.py $(HANDOFF_BOUNDS) --output $(HANDOFF_FAULTS)/handoff_release.rpt \
+	        $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(HANDOFF_RELEASE).flat.$(corner).rpt $(HANDOFF_RELEASE).model.$(corner).rpt))
 	@echo "handoff-fails: every part failed its bad input"
 
 clean: clean-handoff

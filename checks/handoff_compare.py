@@ -54,10 +54,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pair", nargs=3, action="append", required=True,
                         metavar=("CORNER", "FLAT", "MODEL"))
-    parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--groups", nargs="+", required=True)
+    parser.add_argument("--optimism", type=float, required=True)
+    parser.add_argument("--pessimism", type=float, required=True)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
+    # Difference is model slack less flat slack, so an optimistic model is positive.
     rows = []
     misses = []
     for corner, flat_path, model_path in arguments.pair:
@@ -65,6 +68,10 @@ def main():
         model, model_references = read_report(model_path)
         if set(flat) != set(model):
             fail(f"{corner}: the groups differ ({sorted(set(flat) ^ set(model))})")
+        for prefix in arguments.groups:
+            for direction in ("input", "output"):
+                if (prefix, direction) not in flat:
+                    fail(f"{corner}: no {prefix} {direction} group in {flat_path} or {model_path}")
         if flat_references != model_references:
             fail(f"{corner}: the reports count budgets from different clock arrivals")
         for key in flat:
@@ -74,27 +81,36 @@ def main():
                 flat_slack = slack(flat_path, key, check, flat[key][index])
                 model_slack = slack(model_path, key, check, model[key][index])
                 difference = model_slack - flat_slack
-                verdict = "ok" if abs(difference) <= arguments.tolerance else "MISS"
+                if difference > arguments.optimism:
+                    verdict = "OPTIMISTIC"
+                    misses.append(f"{corner} {key[0]} {key[1]} {check} is {difference:.2f} ps optimistic")
+                elif -difference > arguments.pessimism:
+                    verdict = "PESSIMISTIC"
+                    misses.append(f"{corner} {key[0]} {key[1]} {check} is {-difference:.2f} ps pessimistic")
+                else:
+                    verdict = "ok"
                 rows.append((corner, key[0], key[1], check, flat_slack, model_slack, difference, verdict))
-                if verdict != "ok":
-                    misses.append(f"{corner} {key[0]} {key[1]} {check} differs by {difference:.2f} ps")
 
+    optimistic = max(rows, key=lambda row: row[6])
+    pessimistic = min(rows, key=lambda row: row[6])
     with open(arguments.output, "w") as output:
-        output.write(f"# Port-group slack (ps), timing model against flat timing, tolerance {arguments.tolerance:g} ps\n")
+        output.write(f"# Port-group slack (ps), timing model against flat timing. The model may be at most "
+                     f"{arguments.optimism:g} ps better and {arguments.pessimism:g} ps worse.\n")
         output.write(f"{'corner':<7} {'group':<8} {'ports':<7} {'check':<6} {'flat':>9} {'model':>9} {'model-flat':>11}  verdict\n")
         for corner, prefix, direction, check, flat_slack, model_slack, difference, verdict in rows:
             output.write(f"{corner:<7} {prefix:<8} {direction:<7} {check:<6} {flat_slack:9.2f} {model_slack:9.2f} "
                          f"{difference:11.2f}  {verdict}\n")
-        worst = max(rows, key=lambda row: abs(row[6]))
-        output.write(f"# largest difference {worst[6]:.2f} ps ({worst[0]} {worst[1]} {worst[2]} {worst[3]})\n")
+        for label, row in (("most optimistic", optimistic), ("most pessimistic", pessimistic)):
+            output.write(f"# {label} {row[6]:.2f} ps ({row[0]} {row[1]} {row[2]} {row[3]})\n")
         output.write("# " + ("FAIL " + "; ".join(misses) if misses else "PASS") + "\n")
 
     if misses:
         for miss in misses:
-            print(f"handoff_compare: {miss}, over {arguments.tolerance:g} ps")
-        fail(f"{len(misses)} port-group slacks exceed the tolerance, see {arguments.output}")
-    print(f"handoff_compare: PASS {len(rows)} slacks within {arguments.tolerance:g} ps, "
-          f"largest {worst[6]:.2f} ps, see {arguments.output}")
+            print(f"handoff_compare: {miss}")
+        fail(f"{len(misses)} port-group slacks outside +{arguments.optimism:g} and -{arguments.pessimism:g} ps, "
+             f"see {arguments.output}")
+    print(f"handoff_compare: PASS {len(rows)} slacks within +{arguments.optimism:g} and -{arguments.pessimism:g} ps, "
+          f"most optimistic {optimistic[6]:.2f} ps, most pessimistic {pessimistic[6]:.2f} ps, see {arguments.output}")
 
 
 if __name__ == "__main__":

@@ -120,8 +120,6 @@ if {$view eq "model"} {
     foreach line [split [read $input] \n] {
         if {[regexp {^reference\s+(\S+)\s+(\S+)\s+(\S+)} $line -> clock early late]} {
             lappend references [list $clock $early $late]
-            dict set arrival $clock,early $early
-            dict set arrival $clock,late  $late
         }
     }
     close $input
@@ -129,29 +127,19 @@ if {$view eq "model"} {
         error "handoff_timing: $flat_report gives no clock arrival"
     }
 
-    # The written-back constraints count every port budget from a register
-    # inside the block, which the model does not have. That register's clock
-    # arrival is added to input delays and taken from output delays instead.
-    # As in the flat session, the late arrival applies to input setup and
-    # output hold, and the early one to input hold and output setup. The
-    # clocks stay propagated, so the model's clock tree arcs give the latency
-    # at its clock pins. The derates are left out because the model's arcs
-    # already hold them, and applied again they take a further 11 to 22 ps
-    # from the output groups at SS.
+    # Clocks, environment and derates first. The port budgets go in once the
+    # clock arrival at the block's pin is known.
     set sdc_in [open [require $views_root.func.sdc]]
     set sdc_out [open $handoff_dir/model.$corner.sdc w]
-    set moved 0
+    set budgets {}
     foreach line [split [read $sdc_in] \n] {
-        if {[regexp {^(current_design|set_timing_derate)\s} $line]} {
+        if {[regexp {^current_design\s} $line]} {
             continue
         }
         if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) (.*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
                  $line -> kind delay clock side options ports]} {
-            set edge [expr {($kind eq "input") == ($side eq "max") ? "late" : "early"}]
-            set shift [dict get $arrival $clock,$edge]
-            set delay [expr {$kind eq "input" ? $delay + $shift : $delay - $shift}]
-            set line [format "set_%s_delay %.3f -clock \[get_clocks {%s}\] -%s %s%s" $kind $delay $clock $side $options $ports]
-            incr moved
+            lappend budgets [list $kind $delay $clock $side $options $ports]
+            continue
         } elseif {[string match *reference_pin* $line]} {
             error "handoff_timing: unparsed constraint: $line"
         }
@@ -159,10 +147,49 @@ if {$view eq "model"} {
     }
     close $sdc_in
     close $sdc_out
-    if {$moved == 0} {
+    if {[llength $budgets] == 0} {
         error "handoff_timing: no port budget in $views_root.func.sdc"
     }
     read_sdc $handoff_dir/model.$corner.sdc
+
+    # The parent derates its own cells, here the driving cells, but not the
+    # block, whose arcs already hold its derates.
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
+    set_timing_derate -late  -cell_delay 1.0 [get_cells u_block]
+
+    # The written-back constraints count every port budget from a register
+    # inside the block, which the model does not have. The budgets are
+    # referred to the block's clock pin instead, moved by that register's
+    # arrival less the pin's, so the parent's clock path up to the pin is
+    # common to launch and capture as in the flat session. As there, the
+    # late arrival applies to input setup and output hold, and the early one
+    # to input hold and output setup. The clocks stay propagated, so the
+    # model's clock tree arcs give the latency at its clock pins.
+    # Pin arrivals are read only after a timing update, since reading them
+    # from a graph not yet built crashes the session.
+    report_worst_slack -max
+    foreach reference $references {
+        lassign $reference clock early late
+        set pin [get_pins u_block/$clock]
+        set pin_early [get_property $pin arrival_min_rise]
+        set pin_late  [get_property $pin arrival_max_rise]
+        if {![string is double -strict $pin_early] || ![string is double -strict $pin_late] || $pin_late <= 0} {
+            error "handoff_timing: no arrival of $clock at u_block/$clock"
+        }
+        dict set shift $clock,early [expr {$early - $pin_early}]
+        dict set shift $clock,late  [expr {$late - $pin_late}]
+    }
+    set sdc_out [open $handoff_dir/model.$corner.budgets.sdc w]
+    foreach budget $budgets {
+        lassign $budget kind delay clock side options ports
+        set edge [expr {($kind eq "input") == ($side eq "max") ? "late" : "early"}]
+        set moved [dict get $shift $clock,$edge]
+        set delay [expr {$kind eq "input" ? $delay + $moved : $delay - $moved}]
+        puts $sdc_out [format "set_%s_delay %.3f -clock \[get_clocks {%s}\] -%s %s-reference_pin \[get_pins {u_block/%s}\] %s" \
+                           $kind $delay $clock $side $options $clock $ports]
+    }
+    close $sdc_out
+    read_sdc $handoff_dir/model.$corner.budgets.sdc
 }
 
 #------------------------------------------------------------------------------
@@ -184,6 +211,10 @@ proc worst_slack {ports direction delay} {
     return [format %.2f $worst]
 }
 
+# The worst paths go beside the report, to compare the two sessions by hand.
+set paths $handoff_dir/$view.$corner.paths
+file delete $paths
+
 set output [open $report w]
 puts $output "# $view $corner"
 foreach reference $references {
@@ -197,7 +228,12 @@ foreach prefix $groups {
         }
         puts $output [format "group %-8s %-6s %5d setup %8s hold %8s" $prefix $direction [llength $ports] \
                           [worst_slack $ports $direction max] [worst_slack $ports $direction min]]
+        set option [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach delay {max min} {
+            report_checks $option $ports -path_delay $delay -format full_clock_expanded \
+                -fields {slew cap} -digits 3 >> $paths
+        }
     }
 }
 close $output
-puts "handoff_timing: $report"
+puts "handoff_timing: $report $paths"

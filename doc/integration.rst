@@ -55,7 +55,14 @@ the parent compares the ``OVERLAP`` geometry of its blocks itself.
 
 The timing models are written from the routed layout with the ``func``
 constraints and without driving cells. The typical model uses the kit's
-typical cell libraries. The mode constraints are written back from the
+typical cell libraries. The model writer keeps the constraints' derates in
+the input checks and the clock-tree arcs but leaves them out of the
+clock-to-output arcs. Each corner's session therefore also takes the arrival
+at every output with and without the derates, and ``make views`` scales that
+output's late and early clock-to-output tables by the ratio
+(``flow/liberty_derate.py``, which says so in a comment at the head of the
+Liberty file and at every scaled arc). On the present layout the ratio is
+1.05 late and 0.95 early at every output and corner. The mode constraints are written back from the
 layout with the clock arrival measured on the built trees, so they need
 nothing but the netlist. The constraint files in the repository measure that
 arrival with a procedure of the sign-off command, so the parent uses the
@@ -63,13 +70,15 @@ written-back files.
 
 The port budgets count from the clock arrival at one register inside the
 block, which the written-back constraints name and a timing model does not
-contain. A parent that times the block by its model adds that register's
-clock arrival to every input delay and subtracts it from every output delay.
-As in flat timing, the late arrival applies to input setup and output hold,
-and the early arrival to input hold and output setup. The model
-gives the clock tree as clock-tree-path arcs of its clock pins, so the
-parent's clocks must be propagated into it. Its arcs already hold the block's
-derates, and the parent must not derate the block again.
+contain. A parent that times the block by its model refers every budget to
+the block's clock pin and moves it by that register's clock latency from the
+pin, which is added to every input delay and subtracted from every output
+delay. As in flat timing, the late latency applies to input setup and output
+hold, and the early latency to input hold and output setup. The parent's
+clock path up to the pin is then common to launch and capture, as it is in
+flat timing. The model gives the clock tree as clock-tree-path arcs of its
+clock pins, so the parent's clocks must be propagated into it. Its arcs hold
+the block's derates, so the parent derates its own cells and not the block.
 
 The Python reference model (package ``poteau_model``) and its case folders go
 with the views. The model computes every output word bit for bit from a
@@ -93,30 +102,63 @@ Placement      OpenROAD reads the kit's technology and cell LEFs, the abstract, 
                than the block, places the block at its origin and the stand-in    geometry does not overlap
                at the notch's northeast corner, both found from the abstract
 Timing         One session at SS and one at FF on the timing model in a parent    Every port group's worst setup
-               whose ports carry the block's pin names, and one flat session      and hold slack is within the
-               at each corner on the routed database with its extracted           tolerance of flat timing
-               parasitics and the ``func`` constraints
+               whose ports carry the block's pin names, and one flat session      and hold slack on the model is
+               at each corner on the routed database with its extracted           at most 1 ps better and at most
+               parasitics and the ``func`` constraints                            15 ps worse than flat timing
 =============  =================================================================  ==================================
 
 The stand-in and the parent netlist are in ``tests/cases/handoff``. The
 stand-in is 90.5 by 63.5 um, which leaves about 1 um to the L on the west
 and south sides of the notch. The port groups are the inputs and the outputs
 of ``wgt_``, ``act_``, ``qry_``, ``m_axi_`` and ``s_axil_``. The flat session
-measures the early and late clock arrival at the budgets' register, and the
-model session applies them to the written-back budgets as described above.
-``build/handoff/handoff.rpt`` gives every slack of both sessions and their
-difference.
+measures the early and late clock arrival at the budgets' register. The
+model session takes the arrival at the block's clock pin itself and refers
+the written-back budgets to that pin as described above. Both sessions
+derate the ports' driving cells. ``build/handoff/handoff.rpt`` gives every
+slack of both sessions and their difference, and ``flat.CORNER.paths`` and
+``model.CORNER.paths`` beside it give the worst paths of each group. The
+check fails when a report lacks a group or a slack.
 
-The tolerance is 15 ps in either direction. On the layout of run 13 (commit
-``5a1eb80``) the model was within 1.1 ps of flat timing on every input group
-and up to 13.9 ps optimistic on the output groups (SS, ``m_axi_`` outputs,
-setup). The outputs are the paths on which the model replaces each
-register's own clock path by one clock-tree arc of the clock pin, and on
-which the pessimism of the clock path shared with the budgets' register
-cannot be removed. The tolerance covers this error, with 1.1 ps to spare on
-that layout, and stays below the 21 ps setup uncertainty, so a larger
-difference is reported as a fault of the model rather than absorbed by that
-margin.
+The model must never be more than 1 ps optimistic, because a parent that
+closes on an optimistic model can fail in flat timing. The setup uncertainty
+belongs to the clock and does not cover an error of the model. The model may
+be up to 15 ps pessimistic. On an output path, flat timing credits the clock
+reconvergence pessimism of the clock path that the launching register shares
+with the budgets' register, and the model cannot carry this credit. A
+parent's flat timing does not get it either, because the parent's receiving
+registers do not share the block's clock tree.
+
+The views of release 1.0 (commit ``6ab3b5e``) were checked against a
+tolerance of 15 ps in either direction, and were up to 13.9 ps optimistic
+(SS, ``m_axi_`` outputs, setup). On that path the model's clock-to-output
+arc was 468.3 ps, and the same path from the clock pin took 491.5 ps in flat
+timing, 1.05 times as much. Those arcs were identical when written with the
+derates and without them, so they held neither the late nor the early
+derate. Flat timing credited 9.6 ps of clock reconvergence pessimism on the
+path, which reduced the error to 13.9 ps. The input groups were within
+1.1 ps because their check arcs hold the derates. The 1.1 ps (SS, ``wgt_``
+inputs, hold) came mostly from the model session, which left the parent's
+driving cells underated.
+
+The derate scaling in ``make views`` corrects the arcs, and the model session
+now derates the driving cells and refers the budgets to the clock pin. The
+largest differences of the model's slack from the flat slack are listed
+below, for the release views and for the build of commit ``7027148`` with
+the change uncommitted, both on the same layout.
+
+======  ===========================  =====================================  =====================================
+Corner  Bound                        Release 1.0                            Commit ``7027148``, change uncommitted
+======  ===========================  =====================================  =====================================
+SS      At most 1 ps optimistic      13.87 ps (``m_axi_`` outputs, setup)   0.37 ps (``wgt_`` inputs, hold)
+SS      At most 15 ps pessimistic    0.78 ps (``s_axil_`` outputs, hold)    13.27 ps (``qry_`` outputs, setup)
+FF      At most 1 ps optimistic      8.51 ps (``m_axi_`` outputs, setup)    0.53 ps (``wgt_`` inputs, hold)
+FF      At most 15 ps pessimistic    None                                   7.21 ps (``qry_`` outputs, setup)
+======  ===========================  =====================================  =====================================
+
+The most pessimistic groups are the ``wgt_`` and ``qry_`` outputs at SS.
+Their worst paths share three levels of the clock tree with the budgets'
+register and get 15.2 ps of credit in flat timing, of which the model
+session takes back the 2.2 ps on the clock pin's driving cell.
 
 ``make handoff-fails`` shows that each part fails on a bad input, listed
 below.
@@ -127,6 +169,9 @@ Part           Bad input
 GDS notch      The final GDS with a 1 um box on M1 added in the middle of the notch
 Placement      A stand-in 2 um wider and taller, which overlaps both legs by about 1 um
 Timing         A model report with the setup slack of the ``qry_`` outputs moved by 20 ps
+Timing         Reports that lack the ``s_axil_`` output group
+Timing         The reports of release 1.0, kept in ``tests/cases/handoff``, whose model is up
+               to 13.87 ps optimistic
 =============  ==============================================================================
 
 3 Clocks and resets

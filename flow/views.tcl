@@ -93,8 +93,36 @@ if {$view in {slow typical fast}} {
 
     read_spef $spef_file
     read_sdc $model_sdc
-    write_timing_model -library_name ${design}_$view $view_root.$view.lib
-    puts "views: $view_root.$view.lib"
+    write_timing_model -library_name ${design}_$view [file join $stage_dir $view.written.lib]
+
+    # The model writer leaves the derates out of the clock-to-output arcs,
+    # though it keeps them in the input checks and clock tree arcs. Each
+    # output's arrival is taken with and without them, and make scales those
+    # arcs by the ratio.
+    set ports [get_ports -quiet * -filter "direction == output"]
+    set arrivals {}
+    foreach derated {1 0} {
+        if {!$derated} {
+            unset_timing_derate
+        }
+        foreach port $ports {
+            with_output_to_variable text {report_arrival -digits 3 $port}
+            foreach {match clock edge rise_early rise_late fall_early fall_late} \
+                    [regexp -all -inline {\((\S+) (\^|v)\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text] {
+                lappend arrivals [format "%-24s %-8s %s %-8s %9s %9s %9s %9s" [get_full_name $port] $clock \
+                                      [expr {$edge eq "^" ? "rise" : "fall"}] [expr {$derated ? "derated" : "plain"}] \
+                                      $rise_early $rise_late $fall_early $fall_late]
+            }
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "views: no arrival at any output"
+    }
+    set output [open [file join $stage_dir $view.arrivals] w]
+    puts $output "# port                   clock    edge timing   rise_early rise_late fall_early fall_late"
+    puts $output [join $arrivals \n]
+    close $output
+    puts "views: [file join $stage_dir $view.written.lib] [file join $stage_dir $view.arrivals]"
 }
 
 #------------------------------------------------------------------------------
