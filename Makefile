@@ -350,7 +350,7 @@ handoff-fails: $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_DIR)/flat.slow.rpt
 	@$(call expect_failure,$(HANDOFF_FAULTS)/compare_missing.log,no s_axil_ output group, \
 	    python3 checks/handoff_compare.py $(HANDOFF_BOUNDS) --output $(HANDOFF_FAULTS)/handoff_missing.rpt \
 	        --pair slow $(HANDOFF_FAULTS)/group_missing.slow.rpt $(HANDOFF_FAULTS)/group_missing.slow.rpt)
-	@$(call expect_failure,$(HANDOFF_FAULTS)/compare_release.log,m_axi_ output setup is 13.87 ps optimistic, \
+	@$(call expect_failure,$(HANDOFF_FAULTS)/compare_release.log,m_axi_ output setup is 23.08 ps optimistic, \
 	    python3 checks/handoff_compare.py $(HANDOFF_BOUNDS) --output $(HANDOFF_FAULTS)/handoff_release.rpt \
 	        $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(HANDOFF_RELEASE).flat.$(corner).rpt $(HANDOFF_RELEASE).model.$(corner).rpt))
 	@echo "handoff-fails: every part failed its bad input"

@@ -36,6 +36,78 @@ foreach lib [concat $corner_libs $macro_libs] {
     read_liberty [require $lib]
 }
 
+# Port budgets of the written-back constraints, which count every budget
+# from a register inside the block. The other lines go to SDC_FILE.
+proc read_budgets {sdc_file} {
+    set sdc_in [open [require $::views_root.func.sdc]]
+    set sdc_out [open $sdc_file w]
+    set budgets {}
+    foreach line [split [read $sdc_in] \n] {
+        if {[regexp {^current_design\s} $line]} {
+            continue
+        }
+        if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) (.*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
+                 $line -> kind delay clock side options ports]} {
+            lappend budgets [list $kind $delay $clock $side $options $ports]
+            continue
+        } elseif {[string match *reference_pin* $line]} {
+            error "handoff_timing: unparsed constraint: $line"
+        }
+        puts $sdc_out $line
+    }
+    close $sdc_in
+    close $sdc_out
+    if {[llength $budgets] == 0} {
+        error "handoff_timing: no port budget in $::views_root.func.sdc"
+    }
+    return $budgets
+}
+
+# Both sessions refer the budgets to the pin where a parent's clock enters
+# the block, moved by the budgets' register's arrival less that pin's. The
+# clock path up to the pin is then common to launch and capture, and no part
+# of the block's own tree is, since a parent's registers share none of it.
+# The late arrival applies to input setup and output hold, and the early one
+# to input hold and output setup. The timer credits the common path up to the
+# pin for input budgets. For output budgets the flat session times the
+# capture at the pin's early arrival without that credit, so with CREDIT its
+# output budgets take the pin's early-to-late spread themselves. The model
+# session gives launch and capture one arrival at the block's pin and needs
+# none. Pin
+# arrivals are read only after a timing update, since reading them from a
+# graph not yet built crashes the session.
+proc refer_budgets {budgets references pins credit sdc_file} {
+    report_worst_slack -max
+    set shift {}
+    foreach reference $references {
+        lassign $reference clock early late
+        set pin [get_pins [dict get $pins $clock]]
+        set pin_early [get_property $pin arrival_min_rise]
+        set pin_late  [get_property $pin arrival_max_rise]
+        if {![string is double -strict $pin_early] || ![string is double -strict $pin_late]} {
+            error "handoff_timing: no arrival of $clock at [get_full_name $pin]"
+        }
+        dict set shift $clock,early [expr {$early - $pin_early}]
+        dict set shift $clock,late  [expr {$late - $pin_late}]
+        dict set spread $clock [expr {$credit ? $pin_late - $pin_early : 0.0}]
+    }
+    set sdc_out [open $sdc_file w]
+    foreach budget $budgets {
+        lassign $budget kind delay clock side options ports
+        set edge [expr {($kind eq "input") == ($side eq "max") ? "late" : "early"}]
+        set moved [dict get $shift $clock,$edge]
+        set delay [expr {$kind eq "input" ? $delay + $moved : $delay - $moved}]
+        if {$kind eq "output"} {
+            set credit [dict get $spread $clock]
+            set delay [expr {$side eq "max" ? $delay - $credit : $delay + $credit}]
+        }
+        puts $sdc_out [format "set_%s_delay %.3f -clock \[get_clocks {%s}\] -%s %s-reference_pin \[%s {%s}\] %s" \
+                           $kind $delay $clock $side $options get_pins [dict get $pins $clock] $ports]
+    }
+    close $sdc_out
+    read_sdc $sdc_file
+}
+
 #------------------------------------------------------------------------------
 # Flat: routed block, extracted parasitics, mode constraints
 #------------------------------------------------------------------------------
@@ -62,6 +134,21 @@ if {$view eq "flat"} {
         }
         lappend references [list $clock $early $late [get_full_name $pin]]
     }
+
+    # The block's clock pin is the input of each tree's root buffer, the one
+    # pin that the clock port drives.
+    set pins {}
+    foreach clock {clk cfg_clk} {
+        set loads [[[ord::get_db_block] findBTerm $clock] getNet]
+        set loads [$loads getITerms]
+        if {[llength $loads] != 1} {
+            error "handoff_timing: the $clock port drives [llength $loads] pins, not one tree root"
+        }
+        set root [lindex $loads 0]
+        dict set pins $clock [[$root getInst] getName]/[[$root getMTerm] getName]
+    }
+    set budgets [read_budgets $handoff_dir/flat.$corner.sdc]
+    refer_budgets $budgets $references $pins 1 $handoff_dir/flat.$corner.budgets.sdc
 }
 
 #------------------------------------------------------------------------------
@@ -129,27 +216,7 @@ if {$view eq "model"} {
 
     # Clocks, environment and derates first. The port budgets go in once the
     # clock arrival at the block's pin is known.
-    set sdc_in [open [require $views_root.func.sdc]]
-    set sdc_out [open $handoff_dir/model.$corner.sdc w]
-    set budgets {}
-    foreach line [split [read $sdc_in] \n] {
-        if {[regexp {^current_design\s} $line]} {
-            continue
-        }
-        if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) (.*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
-                 $line -> kind delay clock side options ports]} {
-            lappend budgets [list $kind $delay $clock $side $options $ports]
-            continue
-        } elseif {[string match *reference_pin* $line]} {
-            error "handoff_timing: unparsed constraint: $line"
-        }
-        puts $sdc_out $line
-    }
-    close $sdc_in
-    close $sdc_out
-    if {[llength $budgets] == 0} {
-        error "handoff_timing: no port budget in $views_root.func.sdc"
-    }
+    set budgets [read_budgets $handoff_dir/model.$corner.sdc]
     read_sdc $handoff_dir/model.$corner.sdc
 
     # The parent derates its own cells, here the driving cells, but not the
@@ -157,39 +224,10 @@ if {$view eq "model"} {
     set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
     set_timing_derate -late  -cell_delay 1.0 [get_cells u_block]
 
-    # The written-back constraints count every port budget from a register
-    # inside the block, which the model does not have. The budgets are
-    # referred to the block's clock pin instead, moved by that register's
-    # arrival less the pin's, so the parent's clock path up to the pin is
-    # common to launch and capture as in the flat session. As there, the
-    # late arrival applies to input setup and output hold, and the early one
-    # to input hold and output setup. The clocks stay propagated, so the
-    # model's clock tree arcs give the latency at its clock pins.
-    # Pin arrivals are read only after a timing update, since reading them
-    # from a graph not yet built crashes the session.
-    report_worst_slack -max
-    foreach reference $references {
-        lassign $reference clock early late
-        set pin [get_pins u_block/$clock]
-        set pin_early [get_property $pin arrival_min_rise]
-        set pin_late  [get_property $pin arrival_max_rise]
-        if {![string is double -strict $pin_early] || ![string is double -strict $pin_late] || $pin_late <= 0} {
-            error "handoff_timing: no arrival of $clock at u_block/$clock"
-        }
-        dict set shift $clock,early [expr {$early - $pin_early}]
-        dict set shift $clock,late  [expr {$late - $pin_late}]
-    }
-    set sdc_out [open $handoff_dir/model.$corner.budgets.sdc w]
-    foreach budget $budgets {
-        lassign $budget kind delay clock side options ports
-        set edge [expr {($kind eq "input") == ($side eq "max") ? "late" : "early"}]
-        set moved [dict get $shift $clock,$edge]
-        set delay [expr {$kind eq "input" ? $delay + $moved : $delay - $moved}]
-        puts $sdc_out [format "set_%s_delay %.3f -clock \[get_clocks {%s}\] -%s %s-reference_pin \[get_pins {u_block/%s}\] %s" \
-                           $kind $delay $clock $side $options $clock $ports]
-    }
-    close $sdc_out
-    read_sdc $handoff_dir/model.$corner.budgets.sdc
+    # The clocks stay propagated, so the model's clock tree arcs give the
+    # latency at its clock pins.
+    refer_budgets $budgets $references {clk u_block/clk cfg_clk u_block/cfg_clk} 0 \
+        $handoff_dir/model.$corner.budgets.sdc
 }
 
 #------------------------------------------------------------------------------
