@@ -164,7 +164,10 @@ $(eval $(call stage_rule,place,$(call stage_db,floorplan)))
 $(eval $(call stage_rule,cts,$(call stage_db,place)))
 $(eval $(call stage_rule,route,$(call stage_db,cts)))
 $(eval $(call stage_rule,eco,$(call stage_db,route)))
-$(eval $(call stage_rule,final,$(call stage_db,eco)))
+
+# An ECO build gives the final stage its own routed database.
+FINAL_INPUT  ?= $(call stage_db,eco)
+$(eval $(call stage_rule,final,$(FINAL_INPUT)))
 
 # ==============================================================================
 # Layout checks
@@ -173,7 +176,8 @@ $(eval $(call stage_rule,final,$(call stage_db,eco)))
 LAYOUT_LEFS  := $(CELL_LEFS) $(MACRO_LEFS)
 PLACED_DEF   := $(BUILD)/place/$(DESIGN_TOP).def
 # The routed design is the one that the ECO stage hands to the final stage.
-ROUTED_DEF   := $(BUILD)/eco/$(DESIGN_TOP).def
+ROUTED_DB    ?= $(call stage_db,eco)
+ROUTED_DEF   ?= $(BUILD)/eco/$(DESIGN_TOP).def
 FLOORPLAN_RPT := $(BUILD)/floorplan/floorplan.rpt
 BAD_CASES    := tests/cases/layout
 
@@ -188,7 +192,7 @@ endef
 check-placed: $(call stage_db,place)
 	$(call layout_checks,$(PLACED_DEF))
 
-check-routed: $(call stage_db,eco)
+check-routed: $(ROUTED_DB)
 	$(call layout_checks,$(ROUTED_DEF))
 
 # Each check must fail on its bad input.
@@ -378,7 +382,7 @@ endef
 picture: $(call stage_db,place)
 	$(call picture_run,$(PLACED_DEF),$(BUILD)/place/$(DESIGN_TOP).png)
 
-picture-routed: $(call stage_db,eco)
+picture-routed: $(ROUTED_DB)
 	$(call picture_run,$(ROUTED_DEF),$(BUILD)/eco/$(DESIGN_TOP).png)
 
 .PHONY: check-placed check-routed check-bad-inputs picture picture-routed
@@ -395,11 +399,13 @@ SIGNOFF_OPTS ?=
 # measure: floorplan and scan targets, fanout and threshold share on the
 # placed and routed design, scan shift and four-state reset simulations, the
 # hand-off views in a parent, and the hold buffer count by path class.
-signoff: final views
+signoff: final views eco
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory check-placed check-routed clock-tree scan-sim reset-x-sim handoff \
 	    hold-buffers || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Insertion delay and skew of each tree, over every register and SRAM clock
@@ -554,3 +560,84 @@ test:
 	THREADS=$(THREADS) checks/ci_steps.sh
 
 .PHONY: test
+
+# ==============================================================================
+# ECO 1: saturation status
+# ==============================================================================
+
+# Release 1.0 stays as it is. The ECO patches a copy of the sources, and its
+# script brings the patched register cones into release 1.0's final
+# database. Everything of the ECO is built below $(ECO_BUILD).
+ECO_NAME      := eco1
+ECO_BUILD     := $(BUILD)/$(ECO_NAME)
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_PATCHES   := eco/sat_status_rtl.patch eco/sat_status_bench.patch
+ECO_COPIED    := rtl tb model tests design.json
+ECO_SOURCES   := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' | sort) design.json
+ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_DESIGN    := $(ECO_BUILD)/design.json
+ECO_SYNTH     := $(ECO_BUILD)/synth/$(DESIGN_TOP).v
+ECO_PATCH_TCL := $(ECO_BUILD)/patch.tcl
+ECO_DIR       := $(ECO_BUILD)/patch
+ECO_DB        := $(ECO_DIR)/$(DESIGN_TOP).odb
+ECO_CONFIG    := signoff/$(DESIGN_TOP)_$(ECO_NAME).toml
+
+# The ECO's own targets run in a second make on its build folder.
+ECO_MAKE       = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
+                 FINAL_INPUT=$(ECO_DB) ROUTED_DB=$(ECO_DB) ROUTED_DEF=$(ECO_DIR)/$(DESIGN_TOP).def \
+                 FLOORPLAN_RPT=$(FLOORPLAN_RPT) SCAN_REPORT=$(ECO_DIR)/scan_chains.rpt \
+                 MODEL_SOURCES="$$(ls $(ECO_SRC)/model/poteau_model/*.py | tr '\n' ' ')" \
+                 POWER_TABLE=$(BUILD)/signoff/$(DESIGN_TOP)_$(ECO_NAME)/power/instances.tsv
+
+$(eval $(call stamp_rule,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) eco/design_json.py,patch -p1))
+
+$(ECO_DESIGN): $(STAMPS)/eco_src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch_file; \
+	done
+	python3 eco/design_json.py --source $(ECO_SRC)/design.json --folder $(ECO_SRC) --output $@
+
+eco-src: $(ECO_DESIGN)
+
+$(ECO_SYNTH): $(ECO_DESIGN) FORCE
+	@$(ECO_MAKE) synth
+
+$(eval $(call stamp_rule,eco_patch,$(SYNTH_NETLIST) $(ECO_SYNTH) eco/cone_patch.py $(CELL_LEFS) $(MACRO_LEFS),python3))
+
+$(ECO_PATCH_TCL): $(STAMPS)/eco_patch
+	python3 eco/cone_patch.py --released $(SYNTH_NETLIST) --patched $(ECO_SYNTH) \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) --prefix eco_sat --tcl $@ --report $(ECO_BUILD)/patch.rpt
+
+$(eval $(call stamp_rule,eco_layout,$(call stage_db,final) $(ECO_PATCH_TCL) eco/functional_eco.tcl \
+    $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT),$(PNR) $(PNR_OPTS) $(shell $(PNR) --version)))
+
+$(ECO_DB): $(STAMPS)/eco_layout
+	@mkdir -p $(@D)
+	@echo "eco layout: $(@D)/functional_eco.log"
+	INPUT=$(call stage_db,final) OUTPUT=$@ STAGE_DIR=$(@D) ECO_PATCH=$(ECO_PATCH_TCL) \
+	    $(PNR) $(PNR_OPTS) -log $(@D)/functional_eco.log eco/functional_eco.tcl
+
+# Through routing, as CI runs it, and then fill, GDS and views
+eco-route: $(ECO_DB)
+
+eco: $(ECO_DB)
+	@$(ECO_MAKE) final views
+
+# The project's own checks on the ECO's layout. The floorplan report and the
+# scan chains are release 1.0's, which the ECO keeps.
+eco-checks: eco
+	@$(ECO_MAKE) check-routed clock-tree scan-sim reset-x-sim handoff hold-buffers
+
+eco-equivalence: $(ECO_DB)
+	@$(ECO_MAKE) equivalence NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
+
+# Routed ECO layout with its new cells marked
+eco-picture: $(ECO_DB)
+	PICTURE_DEF=$(ECO_DIR)/$(DESIGN_TOP).def PICTURE_CHANGES=$(ECO_DIR)/eco_changes.rpt \
+	    PICTURE_MACRO_LEFS="$(MACRO_LEFS)" PICTURE_PNG=$(ECO_DIR)/$(DESIGN_TOP).png \
+	    $(KLAYOUT) -b -r eco/picture.py
+
+.PHONY: eco-src eco-route eco eco-checks eco-equivalence eco-picture
