@@ -399,13 +399,13 @@ SIGNOFF_OPTS ?=
 # measure: floorplan and scan targets, fanout and threshold share on the
 # placed and routed design, scan shift and four-state reset simulations, the
 # hand-off views in a parent, and the hold buffer count by path class.
-signoff: final views eco
+signoff: final views eco1
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory check-placed check-routed clock-tree scan-sim reset-x-sim handoff \
 	    hold-buffers || status=1; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 # Insertion delay and skew of each tree, over every register and SRAM clock
@@ -600,7 +600,7 @@ $(ECO_DESIGN): $(STAMPS)/eco_src
 	done
 	python3 eco/design_json.py --source $(ECO_SRC)/design.json --folder $(ECO_SRC) --output $@
 
-eco-src: $(ECO_DESIGN)
+eco1-src: $(ECO_DESIGN)
 
 $(ECO_SYNTH): $(ECO_DESIGN) FORCE
 	@$(ECO_MAKE) synth
@@ -621,23 +621,23 @@ $(ECO_DB): $(STAMPS)/eco_layout
 	    $(PNR) $(PNR_OPTS) -log $(@D)/functional_eco.log eco/functional_eco.tcl
 
 # Through routing, as CI runs it, and then fill, GDS and views
-eco-route: $(ECO_DB)
+eco1-route: $(ECO_DB)
 
-eco: $(ECO_DB)
+eco1: $(ECO_DB)
 	@$(ECO_MAKE) final views
 
-# The project's own checks on the ECO's layout. The floorplan report and the
-# scan chains are release 1.0's, which the ECO keeps.
-eco-checks: eco
+# The project's own checks on the ECO's layout. The floorplan report is
+# release 1.0's, which the ECO keeps, and the chain report is the ECO's own.
+eco1-checks: eco1
 	@$(ECO_MAKE) check-routed clock-tree scan-sim reset-x-sim handoff hold-buffers
 
-eco-equivalence: $(ECO_DB)
+eco1-equivalence: $(ECO_DB)
 	@$(ECO_MAKE) equivalence NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 
 # Routed ECO layout with its new cells marked
-eco-picture: $(ECO_DB)
+eco1-picture: $(ECO_DB)
 	PICTURE_DEF=$(ECO_DIR)/$(DESIGN_TOP).def PICTURE_CHANGES=$(ECO_DIR)/eco_changes.rpt \
 	    PICTURE_MACRO_LEFS="$(MACRO_LEFS)" PICTURE_PNG=$(ECO_DIR)/$(DESIGN_TOP).png \
 	    $(KLAYOUT) -b -r eco/picture.py
 
-.PHONY: eco-src eco-route eco eco-checks eco-equivalence eco-picture
+.PHONY: eco1-src eco1-route eco1 eco1-checks eco1-equivalence eco1-picture

@@ -69,16 +69,16 @@ step reset-known         make reset-x-sim
 step reset-known-fails   make reset-x-sim-faults
 
 # ECO 1: patched copy, its function checks, and its layout through routing
-step eco-source          make eco-src
+step eco-source          make eco1-src
 step eco-model           bash -c 'cd build/eco1/src && python3 -m pytest -q tests/model \
                              && python3 tests/cases/generate.py --check'
 step eco-function        signoff run signoff/poteau_qkv_eco1.toml --only lock,design,bench \
                              --out build/signoff/ci-eco-function -j "$threads"
-step eco-layout          make eco-route THREADS="$threads"
+step eco-layout          make eco1-route THREADS="$threads"
 step eco-layout-gate     python3 checks/flow_gate.py build/eco1/patch/gate.rpt \
                              --require setup_wns_ps hold_wns_ps router_violations unrouted_nets \
                                        unplaced_instances placement_errors floating_supply
-step eco-equivalence     make eco-equivalence THREADS="$threads"
+step eco-equivalence     make eco1-equivalence THREADS="$threads"
 
 echo
 if ((failed > 0)); then
