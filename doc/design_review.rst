@@ -8,7 +8,11 @@ Poteau-QKV Design Review
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second set of cases was raised later from the same documents.
 Items E1 to E7 come from a review of the error reporting change, which worked
-its cases through the specification, the interface and the RTL.
+its cases through the specification, the interface and the RTL. Items Q1 to
+Q6 come from a review of the saturation status change of release 1.1, made
+before its patch from the requirements, the specification, the proposed
+register text and the RTL patch, with unit simulations of the changed drain
+and configuration logic.
 Each finding below gives the failing case, its severity, the fix that the
 specification now holds, and the testbench run (``+test=NAME``) or flow run
 that covers it.
@@ -179,3 +183,62 @@ that covers it.
        leaves the port register or the skid FIFO. ``KEY_ERR`` counts from its
        pass boundary, and the ``STATUS`` and ``irq`` edges are given after T.
      - ``errors`` (status and ``irq`` edges)
+   * - Q1
+     - A configuration reset alone cleared the configuration side's copy of
+       the saturation toggle but not the toggle in the drain. With the toggle
+       at 1, ``SAT`` was set again at R'+1 with no saturation, a read in the
+       first cycle after the reset returned bit 6 set, and ``irq`` rose as
+       soon as ``IRQ_ENABLE.SAT`` was written.
+     - High
+     - Either reset clears the drain's toggle, as it clears the other
+       status toggles.
+     - ``cfg_reset`` (``SAT`` set and enabled, a configuration reset, a read
+       in the first cycle after it, ``irq`` low). It failed on the first patch
+       and passes on the fixed one.
+   * - Q2
+     - Every case of the testbench clips at least one byte, so every run
+       would set ``SAT``, and the interface said that a legal stream sets no
+       status bit.
+     - Medium
+     - The model flags every word, each case carries the flags, and the
+       testbench compares bit 6 of every ``STATUS`` read with them. The
+       interface (section 8.1) says that a legal stream can set ``SAT``.
+     - Every run. ``workload`` (``SAT`` clear after a pass that clips
+       nothing, set at the end of the layer, whose model flags 9 of its 384
+       words)
+   * - Q3
+     - When words A and B of a group are both flagged, word B has no event of
+       its own. A clear that takes effect between the two edges that the
+       words would give leaves ``SAT`` clear, although word B saturated.
+     - Low
+     - The interface (section 8.5) says so: word B's saturation is reported
+       with word A's, and a clear after that edge clears both.
+     - Wording only. No run clears ``SAT`` in that one-cycle window.
+   * - Q4
+     - The new detector of the 18-bit clamp repeats a condition that the
+       existing saturation select already computes.
+     - Low
+     - None. The ECO copies each new register's whole cone into the layout,
+       so reusing the select would copy the 44-bit shifter behind it. The
+       mask form reads the product and the shift directly and is smaller.
+     - Equivalence of the ECO netlist with the patched RTL, and the model's
+       unit tests of shifts 0 to 31
+   * - Q5
+     - The twelve new registers are not on a scan chain, and the chains must
+       stay within one flop of each other (Poteau-QKV Block Specification,
+       section 11).
+     - Medium
+     - The ECO swaps them to scan flops and stitches them by clock domain.
+       The three ``cfg_clk`` registers join chain 0, which hands its last flop
+       to chain 6, so the chains hold 1,603 or 1,604 flops.
+     - The project's floorplan and scan check and the scan shift simulation
+       on the ECO's final netlist
+   * - Q6
+     - The proposed text left the edges around each reset, the effect of a
+       framing fault and the meaning of a clamped ``x`` open.
+     - Low
+     - The interface (section 8.5) gives the core reset window (edges E-1 to
+       E+1), the configuration reset (edge R'), the framing fault and the
+       clamp of ``x`` in terms of the round-to-odd value.
+     - ``core_reset`` and ``cfg_reset`` (``SAT`` across each reset alone in
+       mid-traffic, and a read in the first cycle after it)

@@ -110,55 +110,62 @@ Timing         One session at SS and one at FF on the timing model in a parent  
 The stand-in and the parent netlist are in ``tests/cases/handoff``. The
 stand-in is 90.5 by 63.5 um, which leaves about 1 um to the L on the west
 and south sides of the notch. The port groups are the inputs and the outputs
-of ``wgt_``, ``act_``, ``qry_``, ``m_axi_`` and ``s_axil_``. The flat session
-measures the early and late clock arrival at the budgets' register. The
-model session takes the arrival at the block's clock pin itself and refers
-the written-back budgets to that pin as described above. Both sessions
-derate the ports' driving cells. ``build/handoff/handoff.rpt`` gives every
-slack of both sessions and their difference, and ``flat.CORNER.paths`` and
+of ``wgt_``, ``act_``, ``qry_``, ``m_axi_`` and ``s_axil_``.
+
+Flat timing is taken as a parent sees it. The written-back constraints count
+every port budget from the budgets' register, a register inside the block at
+the mean clock arrival. Both sessions instead refer each budget to the pin
+where a parent's clock enters the block, moved by the early or late arrival
+at the budgets' register less the arrival at that pin. In the flat session
+that pin is the input of the clock tree's root buffer, and in the model
+session it is the block's clock pin. No part of the block's own clock tree
+is then common to launch and capture, since a parent's registers share none
+of it, and the flat session takes no reconvergence credit inside the block.
+The timer credits the path up to the pin for input budgets but not for
+output budgets, so in the flat session the output budgets take the pin's
+early-to-late spread themselves (2.1 ps at SS). Both sessions derate the
+ports' driving cells. ``build/handoff/handoff.rpt`` gives every slack of
+both sessions and their difference, and ``flat.CORNER.paths`` and
 ``model.CORNER.paths`` beside it give the worst paths of each group. The
 check fails when a report lacks a group or a slack.
 
 The model must never be more than 1 ps optimistic, because a parent that
 closes on an optimistic model can fail in flat timing. The setup uncertainty
 belongs to the clock and does not cover an error of the model. The model may
-be up to 15 ps pessimistic. On an output path, flat timing credits the clock
-reconvergence pessimism of the clock path that the launching register shares
-with the budgets' register, and the model cannot carry this credit. A
-parent's flat timing does not get it either, because the parent's receiving
-registers do not share the block's clock tree.
+be up to 15 ps pessimistic.
 
 The views of release 1.0 (commit ``6ab3b5e``) were checked against a
-tolerance of 15 ps in either direction, and were up to 13.9 ps optimistic
-(SS, ``m_axi_`` outputs, setup). On that path the model's clock-to-output
-arc was 468.3 ps, and the same path from the clock pin took 491.5 ps in flat
-timing, 1.05 times as much. Those arcs were identical when written with the
-derates and without them, so they held neither the late nor the early
-derate. Flat timing credited 9.6 ps of clock reconvergence pessimism on the
-path, which reduced the error to 13.9 ps. The input groups were within
-1.1 ps because their check arcs hold the derates. The 1.1 ps (SS, ``wgt_``
-inputs, hold) came mostly from the model session, which left the parent's
-driving cells underated.
+tolerance of 15 ps in either direction, with flat timing counted from the
+budgets' register, and were up to 13.9 ps optimistic (SS, ``m_axi_``
+outputs, setup). On that path the model's clock-to-output arc was 468.3 ps,
+and the same path from the clock pin took 491.5 ps in flat timing, 1.05
+times as much. Those arcs were identical when written with the derates and
+without them, so they held neither the late nor the early derate. The flat
+session also credited 9.6 ps of reconvergence pessimism on the clock path
+that the launching register shared with the budgets' register, which hid
+part of the error. Against flat timing referred to the clock pin, the same
+model is up to 23.1 ps optimistic.
 
-The derate scaling in ``make views`` corrects the arcs, and the model session
-now derates the driving cells and refers the budgets to the clock pin. The
-largest differences of the model's slack from the flat slack are listed
-below, for the release views and for the build of commit ``7027148`` with
-the change uncommitted, both on the same layout.
+The derate scaling in ``make views`` corrects the arcs. The largest
+differences of the model's slack from the flat slack are listed below, for
+the views of release 1.0 and for the views of run 21 on release 1.0's
+layout and on the ECO 1 layout (section 9).
 
-======  ===========================  =====================================  =====================================
-Corner  Bound                        Release 1.0                            Commit ``7027148``, change uncommitted
-======  ===========================  =====================================  =====================================
-SS      At most 1 ps optimistic      13.87 ps (``m_axi_`` outputs, setup)   0.37 ps (``wgt_`` inputs, hold)
-SS      At most 15 ps pessimistic    0.78 ps (``s_axil_`` outputs, hold)    13.27 ps (``qry_`` outputs, setup)
-FF      At most 1 ps optimistic      8.51 ps (``m_axi_`` outputs, setup)    0.53 ps (``wgt_`` inputs, hold)
-FF      At most 15 ps pessimistic    None                                   7.21 ps (``qry_`` outputs, setup)
-======  ===========================  =====================================  =====================================
+======  ===========================  =====================================  ======================================  ======================================
+Corner  Bound                        Release 1.0 views                      Run 21, release 1.0 layout              Run 21, ECO 1 layout
+======  ===========================  =====================================  ======================================  ======================================
+SS      At most 1 ps optimistic      23.08 ps (``m_axi_`` outputs, setup)   0.37 ps (``wgt_`` inputs, hold)         0.37 ps (``wgt_`` inputs, hold)
+SS      At most 15 ps pessimistic    0.11 ps (``wgt_`` inputs, setup)       0.53 ps (``s_axil_`` outputs, setup)    0.54 ps (``s_axil_`` outputs, setup)
+FF      At most 1 ps optimistic      13.38 ps (``m_axi_`` outputs, setup)   0.53 ps (``wgt_`` inputs, hold)         0.48 ps (``wgt_`` inputs, hold)
+FF      At most 15 ps pessimistic    0.20 ps (``wgt_`` inputs, setup)       0.50 ps (``s_axil_`` outputs, setup)    0.50 ps (``s_axil_`` outputs, setup)
+======  ===========================  =====================================  ======================================  ======================================
 
-The most pessimistic groups are the ``wgt_`` and ``qry_`` outputs at SS.
-Their worst paths share three levels of the clock tree with the budgets'
-register and get 15.2 ps of credit in flat timing, of which the model
-session takes back the 2.2 ps on the clock pin's driving cell.
+The budgets' register of the ECO 1 layout moved into the KV writer, because
+the new registers shifted the mean clock arrival by a fraction of a
+picosecond. Counted from that register, flat timing credited 22.6 ps of
+reconvergence pessimism on the ``m_axi_`` outputs, and the model read
+20.7 ps pessimistic. Referred to the clock pin, the choice of the register
+no longer matters beyond its arrival.
 
 ``make handoff-fails`` shows that each part fails on a bad input, listed
 below.
@@ -170,8 +177,8 @@ GDS notch      The final GDS with a 1 um box on M1 added in the middle of the no
 Placement      A stand-in 2 um wider and taller, which overlaps both legs by about 1 um
 Timing         A model report with the setup slack of the ``qry_`` outputs moved by 20 ps
 Timing         Reports that lack the ``s_axil_`` output group
-Timing         The reports of release 1.0, kept in ``tests/cases/handoff``, whose model is up
-               to 13.87 ps optimistic
+Timing         The reports of release 1.0's model, kept in ``tests/cases/handoff``, which is up
+               to 23.08 ps optimistic
 =============  ==============================================================================
 
 3 Clocks and resets
@@ -355,30 +362,54 @@ Hold WNS, FF       -0.2 ps     +6.5 ps
 A change of function after the layout is frozen is made as an ECO on the
 frozen routed database, so that the abstract, the pins and the parent's
 floorplan stay valid. The frozen RTL, constraints and layout scripts are not
-edited for it, and ``make`` still rebuilds the frozen database from them. An
-ECO named ``NAME`` consists of the files listed below.
+edited for it, and ``make`` still rebuilds the frozen database from them. The
+files of ECO 1 are listed below.
 
 =================================  ==========================================================
 File                               Contents
 =================================  ==========================================================
-``eco/NAME.patch``                 Changes to the RTL and the testbench, against the frozen
-                                   sources
-``eco/NAME.tcl``                   Layout script that edits the frozen routed database
-``signoff/poteau_qkv_eco.toml``    Sign-off configuration of the changed block
+``eco/sat_status_rtl.patch``       Changes to the RTL, against the frozen sources
+``eco/sat_status_bench.patch``     Changes to the model, its cases and the testbench
+``eco/cone_patch.py``              Register cones that the layout takes from the patched
+                                   netlist
+``eco/functional_eco.tcl``         Layout script that edits the frozen final database
+``signoff/poteau_qkv_eco1.toml``   Sign-off configuration of the changed block
 =================================  ==========================================================
 
-``make`` applies the patch to a copy of the project in ``build/eco_NAME``,
-where the testbench runs on the changed RTL and synthesis writes the changed
-netlist. No tool derives a functional patch, so the script reads the frozen
-routed database (``build/eco/poteau_qkv.odb``) and copies into it the fan-in
-cones of the changed registers from that netlist. Registers are matched by
-name, because gate and net names differ between the two netlists, and gates
-left without loads are removed. The script then places the new cells with
-every frozen cell locked, destroys the wires of each net whose pins changed,
-routes those nets incrementally, repairs timing as the repair stage does, and
-hands the result to the final stage in the copy. The ECO has its own make
-targets for the copy, the layout and its sign-off, and ``make signoff`` runs
-them after the frozen block's own sign-off.
+``make eco1`` applies the patches to a copy of the sources in
+``build/eco1/src``, where the testbench runs on the changed RTL and
+synthesis writes the changed netlist. No tool derives a functional patch.
+``eco/cone_patch.py`` compares the frozen and the changed netlist register by
+register. It takes every new register and every frozen register whose cone
+reads a new one, and writes their whole cones, back to registers, macros,
+clock gates and ports, with new cell and net names. Registers are matched by
+name, because gate and net names differ between the two netlists. The script
+then reads the frozen final database and works in the order below.
+
+#. The fill is removed, and every frozen cell is kept where it is.
+#. The cones are built. A cone input on a frozen net with less than 50 ps of
+   setup slack hangs behind a tap buffer beside the net's driver, so the
+   frozen path sees one small pin and no new wire. The data pins of the
+   rewired registers move to their new cones, and the gates that fed only
+   the old ones are removed.
+#. Each new cell starts at the mean of its neighbours, the drivers of the
+   frozen nets it reads and every cell on its new nets, and is legalized
+   with every frozen cell locked.
+#. Each new register takes the clock leaf of the nearest frozen register on
+   its clock that has room under the fanout limit of 32.
+#. The new registers become scan flops and join the chains as the
+   specification's scan rules require (section 11 of the Poteau-QKV Block
+   Specification).
+#. The wires of every changed net are removed, those nets are routed
+   incrementally, and hold ends under the flow's margin of 5 ps get delay
+   buffers at the register pin. Every frozen cell is untouchable during
+   repair.
+
+The final stage, the views and the checks then run on the result in
+``build/eco1``, as on the frozen block. ``build/eco1/patch`` holds the change
+list (``eco_changes.rpt``), the report with the figures before and after
+(``functional_eco.rpt``) and the ECO's chain report. ``make signoff`` runs
+the ECO's sign-off and checks after the frozen block's own.
 
 The ECO's sign-off configuration includes the same limits file as the
 block's, names the copy's netlist, DEF and GDS, and adds a ``[frozen]``
@@ -389,17 +420,54 @@ below.
 Key                Setting
 =================  ==========================================================================
 ``start``          The frozen final DEF, ``build/final/poteau_qkv.def``
-``keep``           ``ports``, ``pins``, ``pin_order``, ``outline`` and ``placement``, and
-                   ``clock_tree`` unless the change adds registers. ``netlist`` and
-                   ``logic`` are left out, because the function changes.
-``layers``         Layers on which wires, vias and fill must stay as they are, for a change
-                   that is routed on the other layers only
+``keep``           ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
+                   ``clock_tree``. ``netlist`` and ``logic`` are left out, because the
+                   function changes.
 ``except``         Cells that the change removes (for ``placement``) or adds to a clock tree
                    (for ``clock_tree``), named as the failing check prints them
-``reason``         The change and why each exception is needed
+``reason``         Why each exception is needed
 =================  ==========================================================================
 
 Its own goals bound the figures of the frozen check (``cells_added``,
-``cells_removed``, ``cells_moved`` and ``nets_rerouted``) to what the change
-needs, and its open items stand in ``signoff/pending`` under the
-configuration's own name.
+``cells_removed``, ``cells_resized``, ``cells_moved`` and
+``nets_rerouted``) to what the change list of the ECO gives.
+
+9.1 ECO 1: saturation status
+----------------------------
+
+ECO 1 adds ``STATUS.SAT`` and ``IRQ_ENABLE.SAT`` (Poteau-QKV Interface,
+section 8.5). The flags travel with the data through the drain, which sits
+along the south leg east of the bend: the operand and sum flags stand beside
+the rotator's registers (about 176 to 181 um east, 58 to 64 um north) and
+the word flags beside the word registers (153 to 157, 64 to 67). The toggle
+reads the word flags and the drain's write enables, and the configuration
+side reads the toggle, so placement by neighbours puts the toggle and its
+merge register (128, 90 to 98) beside the configuration registers that the
+ECO adds (125 to 128, 103 to 119) and the ``irq`` and read registers they
+feed (133 to 135, 106 to 108), north of the bend along the notch's west
+edge. The longest new path, from a word flag to the toggle, is about 60 um
+inside the ``clk`` domain with a whole cycle, and the toggle's path to
+``cfg_clk`` is under 10 um, so no relay register is placed. The figures of the ECO are listed below (run 21, ECO stage report).
+
+=====================================  ==============  ==============
+Figure                                 Release 1.0     ECO 1
+=====================================  ==============  ==============
+Registers (synthesis)                  12,814          12,826
+Cells added, removed, moved            ---             317, 4, 0
+Copied gates and new registers         ---             277, 12
+Tap buffers and hold buffers           ---             26, 2
+Nets routed again                      ---             555
+Setup WNS, SS (flow)                   +19.4 ps        +18.5 ps
+Hold WNS, SS and FF (flow)             +20.9, +6.5 ps  +21.3, +6.5 ps
+Scan chain lengths                     1,601 to 1,602  1,603 to 1,604
+=====================================  ==============  ==============
+
+The three ``cfg_clk`` registers join chain 0, the only chain with a
+``cfg_clk`` part, and chain 0 hands its last flop to the end of chain 6, so
+the chains stay within one flop of each other without a new lockup latch.
+Without the tap buffers the new loads on the rotator's coefficient registers
+cost the multiplier paths 10 ps of setup in a trial of the script (+9.4 ps
+against +19.4 ps). With
+general hold repair in place of the delay buffers at the register pins, two
+hold ends a few picoseconds short took 454 buffers, because repair may not
+touch any frozen cell.

@@ -79,10 +79,11 @@ Offset    Name            Access  Reset        Fields
 ========  ==============  ======  ===========  ===============================================
 0x000     ``ID``          RO      see fields   7:0 ``LANES``, 11:8 header beats ``H``
 0x004     ``CONTROL``     RW      0            0 ``RUN``
-0x008     ``STATUS``      RW1C    0            0 ``FRAME_ERR``, 1 ``AXI_ERR``, 4 ``KEY_ERR``
-                                               (W1C), 2 ``STATE_VALID``, 3 ``CORE_RESET``,
-                                               5 ``UNFRAMED`` (RO)
-0x00C     ``IRQ_ENABLE``  RW      0            0 ``FRAME_ERR``, 1 ``AXI_ERR``, 4 ``KEY_ERR``
+0x008     ``STATUS``      RW1C    0            0 ``FRAME_ERR``, 1 ``AXI_ERR``, 4 ``KEY_ERR``,
+                                               6 ``SAT`` (W1C), 2 ``STATE_VALID``,
+                                               3 ``CORE_RESET``, 5 ``UNFRAMED`` (RO)
+0x00C     ``IRQ_ENABLE``  RW      0            0 ``FRAME_ERR``, 1 ``AXI_ERR``, 4 ``KEY_ERR``,
+                                               6 ``SAT``
 0x010     ``POSITION``    RW      0            15:0 position (core access). A write seeds the
                                                core's counter and sets ``STATE_VALID``, and a
                                                read returns the counter.
@@ -99,6 +100,8 @@ Offset    Name            Access  Reset        Fields
 A core access crosses into ``clk`` by a toggle handshake and waits for a
 cycle in which the datapath does not use the macro. Its response follows
 completion. The ``STATUS`` bits and their events are described in section 8.
+Bit 6 of ``STATUS`` and of ``IRQ_ENABLE`` exists from release 1.1 on, and
+reads 0 in release 1.0.
 ``irq`` is high while a W1C bit of ``STATUS`` is set together with the
 ``IRQ_ENABLE`` bit of the same position.
 
@@ -448,9 +451,11 @@ completes with OKAY. A local register access is unaffected by a core reset.
 8.1 Status bits
 ---------------
 
-The block reports three kinds of error in sticky W1C bits of ``STATUS`` and
-keeps a level for a framing fault in the core. A legal stream whose write
-responses are OKAY sets none of them. The bits and the ``clk`` edge T of each
+The block reports three kinds of error and the saturation of a delivered
+byte in sticky W1C bits of ``STATUS``, and keeps a level for a framing fault
+in the core. A legal stream whose write responses are OKAY sets none of
+``FRAME_ERR``, ``AXI_ERR``, ``KEY_ERR`` and ``UNFRAMED``, but it can set
+``SAT``. The bits and the ``clk`` edge T of each
 event are listed below. Edges are counted from the boundary of the pass
 named, as in section 3.
 
@@ -469,6 +474,9 @@ Bit    Name            Set by                                        Edge T
                                                                      first key or value group
 5      ``UNFRAMED``    A framing fault. Cleared only by a core       The ``FRAME_ERR`` edge T
                        reset.
+6      ``SAT``         A delivered word with a saturated byte        Edge ``30 + 16g`` (word A) or
+                       (section 8.5)                                 ``31 + 16g`` (word B) of the word's
+                                                                     pass, ``g`` being its lane group
 =====  ==============  ============================================  ======================================
 
 Each event source in the ``clk`` domain changes a toggle at edge T. The
@@ -618,3 +626,62 @@ The outcome of each error is summarized below. When ``FRAME_ERR`` or
      - Everything but the failed write
      - The memory words of the failed write, which is not repeated
      - None
+   * - ``SAT``
+     - Every output, because a saturated byte is the specified result
+     - Nothing
+     - None. Software checks the layer's scales.
+
+8.5 Saturation status
+---------------------
+
+``SAT`` (release 1.1) tells software that the drain clipped a result, which
+is how a wrong scale shows up in a layer. Every byte of every word that the
+drain writes is checked: query words into the query buffer, and key and value
+words into the KV staging buffer. The slots of the cosine-sine state advance
+never count, nor does the 21-bit saturation of the advance.
+
+For pair ``p`` of a lane group, ``x`` and ``y`` are the requantized values of
+its two lanes, and ``c`` and ``s`` the cosine and sine that the rotator uses
+(``c = 2^19`` and ``s = 0`` for value rows), as in the Poteau-QKV Block
+Specification, sections 3.2 and 3.3. ``Rx`` is 1 when the round-to-odd value
+of ``sum * m`` shifted by ``s`` lies outside ``[-131072, 131071]``, so that the
+18-bit saturation gave ``x``, and ``Ry`` likewise for ``y``. The flags of the
+pair's two bytes are listed below.
+
+=============  ==============  ==========================================================
+Byte           Value           Flagged when
+=============  ==============  ==========================================================
+``p`` of A     ``x*c - y*s``   ``Rx`` and ``c != 0``, or ``Ry`` and ``s != 0``, or the
+                               value rounded half to even by 23 bits lies outside
+                               ``[-128, 127]``
+``p`` of B     ``y*c + x*s``   ``Ry`` and ``c != 0``, or ``Rx`` and ``s != 0``, or the
+                               value rounded half to even by 23 bits lies outside
+                               ``[-128, 127]``
+=============  ==============  ==========================================================
+
+A word is flagged when any of its eight bytes is flagged. A byte whose input
+was clamped counts even when the INT8 saturation alone would have given the
+same byte. A value of 127.5 rounds to 128 and is flagged, and -128.5 rounds
+to -128 and is not. In a value row a clamped ``y`` never flags byte ``p`` of
+word A. Only shifts of 23 or less can clamp ``x`` or ``y`` for sums that
+2,048 INT8 products reach.
+
+Edge T of a flagged word is the edge at which the drain writes it, and the
+drain changes its ``SAT`` toggle there. ``SAT`` is set at the first
+``cfg_clk`` edge after T (T+1 or T+2), and ``irq`` rises at the next
+``cfg_clk`` edge when ``IRQ_ENABLE.SAT`` is set. The toggle changes at most
+every other ``clk`` edge, so when word A and word B of a group are both
+flagged, word B has no event of its own. ``SAT`` is then set for both at the
+edge that word A gives, and a clear that takes effect after that edge also
+clears word B's saturation. Writing 1 to bit 6 of ``STATUS`` clears ``SAT``,
+writing 0 leaves it, and an event in the same ``cfg_clk`` cycle as the clear
+wins (section 6).
+
+A core reset alone keeps ``SAT`` and raises no event. With E the first
+``clk`` edge that samples ``rst_n`` low, a flagged word written at edge E or
+E+1 does not set ``SAT``, and one written at edge E-1 sets it only when E is
+a ``cfg_clk`` edge. The drain writes no word later in the reset. A configuration reset alone clears ``SAT`` and
+``IRQ_ENABLE.SAT`` and clears the drain's toggle too. A flagged word written
+at or before edge R' does not set ``SAT``, and one written after R' sets it as
+usual. After a framing fault, the words of any pass can set ``SAT`` until the
+core reset, and the ``FRAME_ERR`` row of section 8.4 applies.

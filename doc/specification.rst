@@ -474,7 +474,7 @@ Table, page and position access request       ``cfg_clk`` to  Toggle, fields hel
 Access acknowledge and read data              ``clk`` to      Toggle, data held until the next access
                                               ``cfg_clk``
 Status events (``FRAME_ERR``, ``AXI_ERR``,    ``clk`` to      Toggle, each value held at least 2 ``clk``
-``KEY_ERR``)                                  ``cfg_clk``     cycles
+``KEY_ERR``, ``SAT``)                         ``cfg_clk``     cycles
 ``RUN`` and ``KV_ATTR``                       ``cfg_clk`` to  Level, sampled at a layer's first column
                                               ``clk``
 ``STATE_VALID``, ``UNFRAMED``, core reset     ``clk`` to      Level
@@ -488,8 +488,9 @@ between two ``cfg_clk`` edges, and a one-cycle ``cfg_clk`` pulse lasts two
 ``clk`` cycles and would be taken twice. Two events inside one ``cfg_clk``
 period would cancel, so every event toggle holds each value for at least two
 ``clk`` cycles. The KV writer raises a later write error two cycles after the
-first. The intake and the key check merge an event in the cycle after their
-last toggle into that toggle, because their bits are sticky. Both ends of every handshake are cleared by either
+first. The intake, the key check and the drain's saturation flag merge an
+event in the cycle after their last toggle into that toggle, because their
+bits are sticky. Both ends of every handshake are cleared by either
 reset, which is possible because the clocks are synchronous.
 
 10 Resets
@@ -564,7 +565,8 @@ every ICG and ties ``scan_out`` low until layout connects it. The chains follow 
 
 * There are 8 chains, from ``scan_in[c]`` to ``scan_out[c]``, each ending in
   its own output buffer. Their lengths differ by at most one flop, so they are
-  balanced well within 5%.
+  balanced well within 5%. They hold 1,601 or 1,602 flops in release 1.0 and
+  1,603 or 1,604 in release 1.1.
 * Chains are first ordered by placement. The ``cfg_clk`` flops come first,
   then the ``clk`` flops, each domain in a serpentine over horizontal strips
   8.64 um high from the north edge, so a chain changes clock at most once.
@@ -612,6 +614,12 @@ loss and a third address key, as the Poteau-QKV Interface gives in section 8.
 Its netlist, as the sign-off of run 13 (commit ``5a1eb80``) counts it, has
 54,092 cells and 12,814 registers, with 9,115.6 um2 of standard cells at the
 size of their scan twins.
+
+Release 1.1 adds the saturation status of the Poteau-QKV Interface, section
+8.5, as an ECO on release 1.0's layout. Its synthesized netlist has 53,589
+cells and 12,826 registers, and the ECO adds 317 cells to the layout and
+removes 4, for 62,188 placed cells (run 21). The Poteau-QKV Integration
+Notes, section 9.1, give the ECO.
 
 The specification estimates about 80,000 placed cells. The placed design of
 run 13 holds 61,875 cells, with scan flops, port buffers, hold buffers and

@@ -31,6 +31,11 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 15     39854be   release PASS    +19.4    0        +6.5     0         0      9,886     ``closure_signoff.rst``
 16     6ab3b5e   sign-off PASS   +19.4    0        +6.5     0         0      9,886     ``closure_signoff.rst``
 17     6ab3b5e   release PASS    +19.4    0        +6.5     0         0      9,886     ``closure_signoff.rst``
+18     trial     ECO stage       +9.4     0        +6.5     0         0      n/a       ``eco1.rst``
+19     trial     ECO stage       +18.5    0        +6.5     0         0      n/a       ``eco1.rst``
+20     trial     ECO stage       +18.6    0        +7.8     0         0      n/a       ``eco1.rst``
+21     5d8af78   sign-off PASS   +18.5    0        +6.5     0         0      9,915     ``eco1.rst``
+22     5d8af78   release PASS    +18.5    0        +6.5     0         0      9,915     ``eco1.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -50,3 +55,10 @@ Run 15 judged the checkout of run 14 with the release bars once the record
 was committed. Runs 16 and 17 are the ``make signoff`` and the release run
 of release 1.0 from a clean checkout of commit ``6ab3b5e``, which adds the
 model package to the views.
+
+Runs 18 to 22 are those of ECO 1 (release 1.1), and their figures are those
+of the ECO's layout. Runs 18 to 20 were trials of the ECO script in a build
+folder of its own, on release 1.0's database. Run 21 is a ``make signoff
+SIGNOFF_OPTS=--record`` from a clean checkout of commit ``5d8af78``, which
+signed off release 1.0 and ECO 1 and recorded the ECO's figures. Run 22 is
+``signoff run --release`` of both configurations on the same checkout.
