@@ -14,3 +14,18 @@ poteau_qkv,setup_slack_ns,0.026146
 poteau_qkv,synth_cells,54092
 poteau_qkv,timed_endpoints,54540
 poteau_qkv,wire_length_um,402393
+poteau_qkv_eco1,bench_lanes,64
+poteau_qkv_eco1,bench_layer_cycles,98792
+poteau_qkv_eco1,cell_area_um2,9914.59
+poteau_qkv_eco1,core_area_um2,31942.4
+poteau_qkv_eco1,die_area_um2,32741
+poteau_qkv_eco1,excepted_endpoints,0
+poteau_qkv_eco1,exceptions,2
+poteau_qkv_eco1,hold_slack_ns,0.006348
+poteau_qkv_eco1,layer_cycles_at_64_lanes,98792
+poteau_qkv_eco1,period_ns,0.709
+poteau_qkv_eco1,power_mw,119.173
+poteau_qkv_eco1,setup_slack_ns,0.024429
+poteau_qkv_eco1,synth_cells,53915
+poteau_qkv_eco1,timed_endpoints,54588
+poteau_qkv_eco1,wire_length_um,405578
