@@ -6,8 +6,10 @@
 """Read the gate report that a layout stage writes and fail on any miss.
 
 Each line of the report is ``NAME VALUE``. A miss is let through only when
-signoff/pending has a row whose key is ``flow_NAME``; the row must then
-still be needed, or the gate fails too.
+the list of open items has a row whose key is ``CONFIG/flow_NAME``, for the
+sign-off configuration whose layout the report describes; the row must then
+still be needed, or the gate fails too. Rows of other configurations are
+left alone.
 """
 
 import argparse
@@ -47,39 +49,52 @@ def read_report(path):
     return figures
 
 
-def read_pending(path):
+def read_pending(path, config):
     keys = set()
-    with open(path) as pending:
+    try:
+        pending = open(path)
+    except OSError as error:
+        sys.exit(f"FAIL {path}: {error.strerror}")
+    with pending:
         for line in pending:
             line = line.split("#", 1)[0].strip()
-            if line:
-                keys.add(line.split()[0])
+            if not line:
+                continue
+            key = line.split()[0]
+            owner, _, figure = key.rpartition("/")
+            if owner == config and figure.startswith("flow_"):
+                keys.add(figure[len("flow_"):])
     return keys
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--config", required=True,
+                        help="name of the sign-off configuration of this layout")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--require", nargs="*", default=[],
                         help="figures that the report must hold")
     args = parser.parse_args()
 
     figures = read_report(args.report)
-    pending = read_pending(args.pending)
+    pending = read_pending(args.pending, args.config)
 
     failures = []
     for name in args.require:
         if name not in figures:
             failures.append(f"{name}: missing from {args.report}")
 
+    for name in sorted(pending - set(figures)):
+        failures.append(f"{args.config}/flow_{name} in {args.pending} names no figure of {args.report}")
+
     for name, value in sorted(figures.items()):
         missed = RULES[name](value)
-        listed = f"flow_{name}" in pending
+        listed = name in pending
         if missed and not listed:
-            failures.append(f"{name} = {value:g}, not listed in {args.pending}")
+            failures.append(f"{name} = {value:g}, not listed in {args.pending} as {args.config}/flow_{name}")
         elif not missed and listed:
-            failures.append(f"{name} = {value:g} is met, so flow_{name} must leave {args.pending}")
+            failures.append(f"{name} = {value:g} is met, so {args.config}/flow_{name} must leave {args.pending}")
         else:
             state = "listed miss" if missed else "met"
             print(f"{name:20s} {value:12g}  {state}")
