@@ -8,10 +8,18 @@ set_units -time ps -capacitance fF
 # Clocks
 # ==============================================================================
 
-# cfg_clk is divided outside from the source of clk, with rising edges aligned,
-# so every path between the two clocks is timed as a synchronous path.
-create_clock -name clk     -period 709  -waveform {0 354.5} [get_ports clk]
-create_clock -name cfg_clk -period 1418 -waveform {0 709}   [get_ports cfg_clk]
+# The core clock's period is the input of each speed grade (709 ps for
+# release 1.0, 666 ps for the 1.5 GHz grade). cfg_clk is divided by two
+# outside from the source of clk, with rising edges aligned, so every path
+# between the two clocks is timed as a synchronous path.
+if {![info exists ::env(CLOCK_PERIOD)]} {
+    error "func.sdc: CLOCK_PERIOD, the core clock's period in ps, is not set"
+}
+set core_period   $::env(CLOCK_PERIOD)
+set config_period [expr {2 * $core_period}]
+
+create_clock -name clk     -period $core_period   -waveform [list 0 [expr {$core_period / 2.0}]]   [get_ports clk]
+create_clock -name cfg_clk -period $config_period -waveform [list 0 [expr {$config_period / 2.0}]] [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -54,10 +62,13 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_64x21 fak
 # ==============================================================================
 
 # Budgets count from the mean clock arrival at the registers. Before the clock
-# tree is built this is the clock edge itself.
+# tree is built this is the clock edge itself. The stream and AXI4 budgets
+# are absolute times, the same in every grade, and the AXI4-Lite slave and
+# the interrupt keep half of the cfg_clk period.
 source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
+set slave_budget [expr {$config_period / 2.0}]
 
 # Weight stream
 set_input_delay  {*}$core -max 390 [get_ports {wgt_valid wgt_last wgt_data[*]}]
@@ -84,10 +95,10 @@ set_output_delay {*}$core -max 355 [get_ports m_axi_* -filter {direction == outp
 set_output_delay {*}$core -min 0   [get_ports m_axi_* -filter {direction == output}]
 
 # AXI4-Lite slave and interrupt
-set_input_delay  {*}$config -max 709 [get_ports s_axil_* -filter {direction == input}]
-set_input_delay  {*}$config -min 0   [get_ports s_axil_* -filter {direction == input}]
-set_output_delay {*}$config -max 709 [get_ports {irq s_axil_*} -filter {direction == output}]
-set_output_delay {*}$config -min 0   [get_ports {irq s_axil_*} -filter {direction == output}]
+set_input_delay  {*}$config -max $slave_budget [get_ports s_axil_* -filter {direction == input}]
+set_input_delay  {*}$config -min 0             [get_ports s_axil_* -filter {direction == input}]
+set_output_delay {*}$config -max $slave_budget [get_ports {irq s_axil_*} -filter {direction == output}]
+set_output_delay {*}$config -min 0             [get_ports {irq s_axil_*} -filter {direction == output}]
 
 # Resets
 set_input_delay  {*}$core   -max 355 [get_ports rst_n]

@@ -21,15 +21,17 @@ def   = "$build/final/poteau_qkv.def"
 gds   = "$build/final/poteau_qkv.gds"
 
 # ----------------------------------------------------------------------------
-# Modes
+# Modes: the constraint files with the release's period
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD = "709" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CLOCK_PERIOD = "709" }
 
 # ----------------------------------------------------------------------------
 # Macros (kit views, own simulation models)

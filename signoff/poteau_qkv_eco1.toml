@@ -64,15 +64,17 @@ figure = "nets_rerouted"
 max = 555
 
 # ----------------------------------------------------------------------------
-# Modes
+# Modes: the constraint files with the release's period
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD = "709" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CLOCK_PERIOD = "709" }
 
 # ----------------------------------------------------------------------------
 # Macros (kit views, own simulation models)
