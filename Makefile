@@ -61,8 +61,14 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 SDC_FUNC     := constraints/func.sdc
 SDC_SHIFT    := constraints/shift.sdc
 
+# Core clock period in ps, which the functional constraints take as input,
+# and the settings file of a speed grade, which none of the release's
+# layout stages reads
+CLOCK_PERIOD ?= 709
+LAYOUT_GRADE ?=
+
 export FLOW_HOME DESIGN_TOP RTL_FILES RTL_PARAMS PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST CELL_LEFS \
-       TECH_LEF MACRO_LIBS MACRO_LEFS DONT_USE SDC_FUNC SDC_SHIFT THREADS
+       TECH_LEF MACRO_LIBS MACRO_LEFS DONT_USE SDC_FUNC SDC_SHIFT THREADS CLOCK_PERIOD LAYOUT_GRADE
 
 # ==============================================================================
 # Content stamps
@@ -90,10 +96,16 @@ FORCE:
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC     := $(SDC_FUNC)
-SYNTH_SETTINGS = $(SYNTH_RUN) $(RTL_PARAMS) $(CELL_LIBS) $(MACRO_LIBS) $(CELL_LEFS) \
-                 $(DONT_USE) $(SYNTH_EFFORT) $(SLVT_PRICE) $(SYNTH_MARGIN) $(shell $(SYNTH) --version)
+SYNTH_SETTINGS = $(SYNTH_RUN) $(CLOCK_PERIOD) $(RTL_PARAMS) $(CELL_LIBS) $(MACRO_LIBS) $(CELL_LEFS) \
+                 $(DONT_USE) $(SYNTH_EFFORT) $(SLVT_PRICE) $(SYNTH_MARGIN) $(SINK_LIMIT) $(SINK_REGISTERS) \
+                 $(shell $(SYNTH) --version)
 
-export SYNTH_DIR SYNTH_SDC SYNTH_EFFORT SLVT_PRICE SYNTH_MARGIN
+# Registers of the broadcast, freeze and stall networks, by RTL name
+SINK_REGISTERS := *root_act* *act_byte_group* *act_byte_lane* *root_first* *root_last* *first_group* \
+                  *last_group* *first_lane* *first_product* *last_lane_stage* *last_product_stage* \
+                  *root_valid* *valid_group* *valid_lane* *valid_product*
+
+export SYNTH_DIR SYNTH_SDC SYNTH_EFFORT SLVT_PRICE SYNTH_MARGIN SINK_LIMIT SINK_REGISTERS
 
 $(eval $(call stamp_rule,synth,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS)))
 
@@ -140,15 +152,18 @@ equivalence: $(REFERENCE_V) $(NETLIST)
 # ==============================================================================
 
 # Every file in flow/ that is not a stage script is a setting of every stage,
-# but for the scripts that only read a finished layout.
+# but for the scripts that only read a finished layout and the settings of
+# the speed grades, which count only in their own grade.
 STAGES       := floorplan place cts route eco final
 LAYOUT_READERS := flow/gds.py flow/views.tcl flow/liberty_derate.py flow/picture.tcl flow/palette.py
-FLOW_SHARED   = $(filter-out $(STAGES:%=flow/%.tcl) $(LAYOUT_READERS),$(wildcard flow/*))
+GRADE_FILES  := $(wildcard flow/grade_*.tcl)
+FLOW_SHARED   = $(filter-out $(STAGES:%=flow/%.tcl) $(LAYOUT_READERS) $(GRADE_FILES),$(wildcard flow/*)) \
+                $(LAYOUT_GRADE)
 stage_db      = $(BUILD)/$(1)/$(DESIGN_TOP).odb
 
 # $(call stage_rule,STAGE,INPUT)
 define stage_rule
-$$(eval $$(call stamp_rule,$(1),$(2) flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FUNC) $$(SDC_SHIFT),$$(PNR) $$(PNR_OPTS) $$(shell $$(PNR) --version)))
+$$(eval $$(call stamp_rule,$(1),$(2) flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FUNC) $$(SDC_SHIFT),$$(PNR) $$(PNR_OPTS) $$(CLOCK_PERIOD) $$(shell $$(PNR) --version)))
 
 $(call stage_db,$(1)): $(STAMPS)/$(1)
 	@mkdir -p $$(@D)
@@ -181,10 +196,14 @@ ROUTED_DEF   ?= $(BUILD)/eco/$(DESIGN_TOP).def
 FLOORPLAN_RPT := $(BUILD)/floorplan/floorplan.rpt
 BAD_CASES    := tests/cases/layout
 
+# A grade also keeps the macro placement of release 1.0.
+MACROS_OF    ?=
+
 # $(call layout_checks,DEF)
 define layout_checks
 	python3 checks/floorplan_check.py --def $(1) --lef $(LAYOUT_LEFS) \
-	    --settings flow/settings.tcl --floorplan-report $(FLOORPLAN_RPT)
+	    --settings flow/settings.tcl $(LAYOUT_GRADE) --floorplan-report $(FLOORPLAN_RPT) \
+	    $(if $(MACROS_OF),--macros-of $(MACROS_OF))
 	CHECK_DEF=$(1) openroad -no_init -exit checks/fanout_check.tcl
 	CHECK_DEF=$(1) openroad -no_init -exit checks/vt_share.tcl
 endef
@@ -200,6 +219,9 @@ check-bad-inputs: $(call stage_db,place)
 	@if python3 checks/floorplan_check.py --def $(PLACED_DEF) --lef $(LAYOUT_LEFS) \
 	    --settings flow/settings.tcl $(BAD_CASES)/settings_high_layers.tcl \
 	    --floorplan-report $(FLOORPLAN_RPT); then echo "floorplan_check passed a bad input"; exit 1; fi
+	@if python3 checks/floorplan_check.py --def $(PLACED_DEF) --lef $(LAYOUT_LEFS) \
+	    --settings flow/settings.tcl --floorplan-report $(FLOORPLAN_RPT) \
+	    --macros-of $(BAD_CASES)/macros_moved.def; then echo "floorplan_check passed a moved macro"; exit 1; fi
 	@if CHECK_DEF=$(BAD_CASES)/fanout_over.def openroad -no_init -exit checks/fanout_check.tcl; \
 	    then echo "fanout_check passed a bad input"; exit 1; fi
 	@if CHECK_DEF=$(BAD_CASES)/vt_heavy.def openroad -no_init -exit checks/vt_share.tcl; \
@@ -238,7 +260,7 @@ VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_TOP).lef \
                 $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN_TOP).%.sdc) \
                 $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP).%.lib)
 
-$(eval $(call stamp_rule,views,$(call stage_db,final) flow/views.tcl flow/liberty_derate.py $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT),$(PNR) $(PNR_OPTS) $(shell $(PNR) --version)))
+$(eval $(call stamp_rule,views,$(call stage_db,final) flow/views.tcl flow/liberty_derate.py $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT),$(PNR) $(PNR_OPTS) $(CLOCK_PERIOD) $(shell $(PNR) --version)))
 
 # Every view is written in a session of its own.
 # $(call view_run,VIEW)
@@ -399,13 +421,15 @@ SIGNOFF_OPTS ?=
 # measure: floorplan and scan targets, fanout and threshold share on the
 # placed and routed design, scan shift and four-state reset simulations, the
 # hand-off views in a parent, and the hold buffer count by path class.
-signoff: final views eco1
+signoff: final views eco1 grade-views
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory check-placed check-routed clock-tree scan-sim reset-x-sim handoff \
 	    hold-buffers || status=1; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks grade-classes || status=1; \
 	exit $$status
 
 # Insertion delay and skew of each tree, over every register and SRAM clock
@@ -641,3 +665,84 @@ eco1-picture: $(ECO_DB)
 	    $(KLAYOUT) -b -r eco/picture.py
 
 .PHONY: eco1-src eco1-route eco1 eco1-checks eco1-equivalence eco1-picture
+
+# ==============================================================================
+# Speed grade 1.5 GHz
+# ==============================================================================
+
+# The grade is release 1.1's function, the patched copy of ECO 1, laid out
+# anew from synthesis at 666 ps in a build folder of its own. Its layout
+# settings stand in GRADE_SETTINGS, which every stage reads after the
+# release's, and its synthesis holds the broadcast, freeze and stall
+# registers to fewer sinks. Outline, pins and macro placement are release
+# 1.0's.
+GRADE_NAME     := 1p5ghz
+GRADE_BUILD    := $(BUILD)/$(GRADE_NAME)
+GRADE_PERIOD   := 666
+GRADE_SETTINGS := flow/grade_$(GRADE_NAME).tcl
+GRADE_DESIGN   := $(GRADE_BUILD)/design.json
+GRADE_CONFIG   := signoff/$(DESIGN_TOP)_$(GRADE_NAME).toml
+# The specification's 48 sinks less the scan input that layout adds
+GRADE_SYNTH    := SINK_LIMIT=47
+
+GRADE_MAKE      = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES="$(ECO_RTL)" \
+                  CLOCK_PERIOD=$(GRADE_PERIOD) LAYOUT_GRADE=$(GRADE_SETTINGS) $(GRADE_SYNTH) \
+                  MACROS_OF=$(FINAL_DEF) \
+                  MODEL_SOURCES="$$(ls $(ECO_SRC)/model/poteau_model/*.py | tr '\n' ' ')" \
+                  POWER_TABLE=$(BUILD)/signoff/$(DESIGN_TOP)_$(GRADE_NAME)/power/instances.tsv
+
+# The testbench takes the grade's clocks from the design description.
+$(eval $(call stamp_rule,grade_design,$(ECO_DESIGN) eco/design_json.py,$(GRADE_PERIOD)))
+
+$(GRADE_DESIGN): $(STAMPS)/grade_design
+	@mkdir -p $(@D)
+	python3 eco/design_json.py --source $(ECO_SRC)/design.json --folder $(ECO_SRC) \
+	    --period-ns $$(python3 -c 'print($(GRADE_PERIOD) / 1000)') --output $@
+
+grade-src: $(GRADE_DESIGN)
+
+grade-synth: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) synth
+
+grade-place: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) place
+
+# Through the ECO stage, as CI runs it
+grade-route: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) eco
+
+grade-final: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) final
+
+grade-views: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) final views
+
+# The macros are held to release 1.0's final layout.
+grade-layout-checks: grade-route $(call stage_db,final)
+	@$(GRADE_MAKE) check-placed check-routed
+
+grade-checks: grade-views $(call stage_db,final)
+	@$(GRADE_MAKE) check-placed check-routed clock-tree scan-sim reset-x-sim handoff hold-buffers
+
+# Setup slack and SLVT share by endpoint class: release 1.1's final layout
+# timed at the grade's period, and the grade's own
+grade-measure: eco1
+	@mkdir -p $(GRADE_BUILD)/measure
+	INPUT=$(ECO_BUILD)/final/$(DESIGN_TOP).odb STAGE_DIR=$(GRADE_BUILD)/measure CLOCK_PERIOD=$(GRADE_PERIOD) \
+	    $(PNR) $(PNR_OPTS) -log $(GRADE_BUILD)/measure/endpoint_classes.log checks/endpoint_classes.tcl
+	@head -22 $(GRADE_BUILD)/measure/endpoint_classes.rpt
+
+grade-classes: grade-final
+	INPUT=$(GRADE_BUILD)/final/$(DESIGN_TOP).odb STAGE_DIR=$(GRADE_BUILD)/final CLOCK_PERIOD=$(GRADE_PERIOD) \
+	    LAYOUT_GRADE=$(GRADE_SETTINGS) \
+	    $(PNR) $(PNR_OPTS) -log $(GRADE_BUILD)/final/endpoint_classes.log checks/endpoint_classes.tcl
+	@head -22 $(GRADE_BUILD)/final/endpoint_classes.rpt
+
+grade-equivalence: grade-final
+	@$(GRADE_MAKE) equivalence NETLIST=$(GRADE_BUILD)/final/$(DESIGN_TOP).v
+
+grade-picture: grade-route
+	@$(GRADE_MAKE) picture-routed
+
+.PHONY: grade-src grade-synth grade-place grade-route grade-final grade-views grade-layout-checks \
+        grade-checks grade-measure grade-classes grade-equivalence grade-picture

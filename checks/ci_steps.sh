@@ -35,6 +35,10 @@ expect_failure() {
     ! "$@"
 }
 
+# Figures that every layout gate report must hold
+gate_figures=(setup_wns_ps hold_wns_ps router_violations unrouted_nets
+              unplaced_instances placement_errors floating_supply)
+
 # Model
 step model-unit          make model-test
 step model-cases         python3 tests/cases/generate.py --check
@@ -45,11 +49,12 @@ step function            signoff run signoff/poteau_qkv.toml --only lock,design,
 
 # Layout at full size, through detailed routing
 step layout              make final THREADS="$threads"
-step layout-gate         python3 checks/flow_gate.py build/eco/gate.rpt \
-                             --require setup_wns_ps hold_wns_ps router_violations unrouted_nets \
-                                       unplaced_instances placement_errors floating_supply
+step layout-gate         python3 checks/flow_gate.py build/eco/gate.rpt --config poteau_qkv \
+                             --require "${gate_figures[@]}"
 step layout-gate-fails   expect_failure python3 checks/flow_gate.py tests/cases/gate/negative_slack.rpt \
-                             --pending /dev/null
+                             --config poteau_qkv --pending tests/cases/gate/other_config.pending
+step layout-gate-stale   expect_failure python3 checks/flow_gate.py tests/cases/gate/met_slack.rpt \
+                             --config poteau_qkv --pending tests/cases/gate/stale.pending
 step early               signoff run signoff/poteau_qkv.toml --early build/place/poteau_qkv.def \
                              --out build/signoff/ci-early -j "$threads"
 step layout-checks       make check-placed check-routed
@@ -75,10 +80,21 @@ step eco-model           bash -c 'cd build/eco1/src && python3 -m pytest -q test
 step eco-function        signoff run signoff/poteau_qkv_eco1.toml --only lock,design,bench \
                              --out build/signoff/ci-eco-function -j "$threads"
 step eco-layout          make eco1-route THREADS="$threads"
-step eco-layout-gate     python3 checks/flow_gate.py build/eco1/patch/gate.rpt \
-                             --require setup_wns_ps hold_wns_ps router_violations unrouted_nets \
-                                       unplaced_instances placement_errors floating_supply
+step eco-layout-gate     python3 checks/flow_gate.py build/eco1/patch/gate.rpt --config poteau_qkv_eco1 \
+                             --require "${gate_figures[@]}"
 step eco-equivalence     make eco1-equivalence THREADS="$threads"
+
+# Speed grade 1.5 GHz: function at the grade's clocks, layout through
+# routing, early sign-off on its placement, and equivalence
+step grade-function      signoff run signoff/poteau_qkv_1p5ghz.toml --only lock,design,bench \
+                             --out build/signoff/ci-grade-function -j "$threads"
+step grade-layout        make grade-final THREADS="$threads"
+step grade-layout-gate   python3 checks/flow_gate.py build/1p5ghz/eco/gate.rpt --config poteau_qkv_1p5ghz \
+                             --require "${gate_figures[@]}"
+step grade-early         signoff run signoff/poteau_qkv_1p5ghz.toml --early build/1p5ghz/place/poteau_qkv.def \
+                             --out build/signoff/ci-grade-early -j "$threads"
+step grade-checks        make grade-layout-checks
+step grade-equivalence   make grade-equivalence THREADS="$threads"
 
 echo
 if ((failed > 0)); then

@@ -14,7 +14,6 @@ from def_reader import ReadError, contains, overlaps, placed_box, read_def, read
 # Targets of the specification
 #------------------------------------------------------------------------------
 
-START_UTILIZATION   = 0.63
 UTILIZATION_TOLERANCE = 0.005
 ASPECT_RATIO        = 1.6
 NOTCH_WIDTH_SHARE   = 0.40
@@ -43,6 +42,7 @@ SETTINGS = {
     "notch_width":        float,
     "notch_height":       float,
     "core_margin":        float,
+    "start_utilization":  float,
     "pin_channel":        float,
     "signal_layers":      str,
     "clock_layers":       str,
@@ -166,7 +166,7 @@ def core_of(outline, units, margin):
     return core, area
 
 
-def check_utilization(design, library, report, core_area, findings):
+def check_utilization(design, library, report, core_area, target, findings):
     units = design.units
     macro_area = 0.0
     cell_area = 0.0
@@ -183,8 +183,8 @@ def check_utilization(design, library, report, core_area, findings):
     findings.check(abs(report["core_area_um2"] / core_area - 1) < 1e-3,
                    "L core area %.1f um2 differs from the floorplan's %.1f" % (core_area, report["core_area_um2"]))
     start = (report["cell_area_um2"] + report["macro_area_um2"]) / core_area
-    findings.check(abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   "starting utilization %.4f, target %.2f" % (start, START_UTILIZATION))
+    findings.check(abs(start - target) <= UTILIZATION_TOLERANCE,
+                   "starting utilization %.4f, target %.4f" % (start, target))
     placed = (cell_area + macro_area) / core_area
     print("utilization: L core %.1f um2, start %.4f (netlist %.1f um2 + macros %.1f um2), now %.4f"
           % (core_area, start, report["cell_area_um2"], report["macro_area_um2"], placed))
@@ -338,6 +338,21 @@ def check_macros(design, library, core, core_polygon_boxes, findings):
     for net in ("VDD", "VSS"):
         joined = {instance for instance, pin in design.special_connections.get(net, ()) if pin == net}
         findings.check("*" in joined or set(macros) <= joined, "macros not joined to %s" % net)
+
+
+# A grade keeps the macro placement of the layout that it replaces.
+def check_macros_kept(design, library, start, findings):
+    macros = {name: (c["x"], c["y"], c["orient"]) for name, c in design.components.items()
+              if library.classes.get(c["master"]) == "BLOCK"}
+    kept = {name: (c["x"], c["y"], c["orient"]) for name, c in start.components.items()
+            if library.classes.get(c["master"]) == "BLOCK"}
+    findings.check(set(macros) == set(kept), "macros %s differ from the start layout's %s"
+                   % (sorted(set(macros) - set(kept))[:2], sorted(set(kept) - set(macros))[:2]))
+    for name in sorted(set(macros) & set(kept)):
+        findings.check(macros[name] == kept[name], "macro %s at %s, start layout %s"
+                       % (name, macros[name], kept[name]))
+    print("macros: %d of %d placed as in the start layout"
+          % (sum(macros[name] == kept.get(name) for name in macros), len(kept)))
 
 
 #------------------------------------------------------------------------------
@@ -514,6 +529,7 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="later files override earlier ones")
     parser.add_argument("--floorplan-report", required=True)
     parser.add_argument("--before-stitch", action="store_true", help="floorplan stage: no chains yet")
+    parser.add_argument("--macros-of", help="DEF whose macro placement the layout keeps")
     args = parser.parse_args()
 
     findings = Findings()
@@ -536,11 +552,13 @@ def main():
             core, core_area = core_of(outline, units, settings["core_margin"])
             core_boxes = [(core["x0"], core["y0"], core["x1"], core["yn"]),
                           (core["x0"], core["y0"], core["xn"], core["y1"])]
-            check_utilization(design, library, report, core_area, findings)
+            check_utilization(design, library, report, core_area, settings["start_utilization"], findings)
             check_keep_out(design, library, outline, findings)
             check_taps(design, library, findings)
             check_pins(design, outline, findings)
             check_macros(design, library, core, core_boxes, findings)
+            if args.macros_of:
+                check_macros_kept(design, library, read_def(args.macros_of), findings)
         check_routing_layers(design, settings, findings)
         check_macro_clocks(design, library, findings)
         if not args.before_stitch:

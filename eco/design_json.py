@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--source", required=True, help="design.json of the patched copy")
     parser.add_argument("--folder", required=True, help="the copy's folder, from the project's root")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--period-ns", type=float,
+                        help="core clock period of a speed grade; cfg_clk runs at twice it")
     options = parser.parse_args()
 
     with open(options.source) as source:
@@ -35,6 +37,18 @@ def main():
         bench[key] = moved(bench[key])
     bench["plusargs"] = [f"{plusargs} +cases={folder}tests/cases" for plusargs in bench["plusargs"]]
     design["model"] = folder + design["model"]
+
+    # The testbench takes the core clock's period from the first clock.
+    if options.period_ns is not None:
+        periods = {"clk": options.period_ns, "cfg_clk": 2 * options.period_ns}
+        for clock in design["clocks"]:
+            if clock["port"] not in periods:
+                sys.exit(f"design_json: no period for clock {clock['port']}")
+            period = round(periods.pop(clock["port"]), 6)
+            clock["period_ns"] = period
+            clock["target_ns"] = period
+        if periods:
+            sys.exit(f"design_json: clocks {sorted(periods)} missing from {options.source}")
 
     with open(options.output, "w") as output:
         json.dump(design, output, indent=2)

@@ -72,6 +72,8 @@ set notch_height       64.530
 # Die edge to core edge, four rows and twenty sites
 set core_margin        1.08
 set expected_macro_area 7365
+# Netlist and macros over the L core, as the floorplan stage measures it
+set start_utilization  0.63
 
 #------------------------------------------------------------------------------
 # Macros
@@ -139,6 +141,8 @@ set clock_layers       M4-M7
 set place_density      0.70
 set max_fanout         32
 set setup_margin       0
+# Repairs may take out a port's buffer and join its logic to the port net
+set keep_port_buffers  0
 
 #------------------------------------------------------------------------------
 # Clock trees
@@ -158,6 +162,16 @@ set hold_margin        5
 set port_hold_margin   10
 set port_hold_buffer   BUFx2_ASAP7_75t_L
 set port_hold_steps    3
+
+#------------------------------------------------------------------------------
+# Speed grade
+#------------------------------------------------------------------------------
+
+# A speed grade's own settings follow these and override them.
+set layout_grade [setting_from_env LAYOUT_GRADE ""]
+if {$layout_grade ne ""} {
+    source [file join $project_dir $layout_grade]
+}
 
 #------------------------------------------------------------------------------
 # Shared steps
@@ -185,6 +199,9 @@ proc set_timing_environment {} {
     set_layer_rc -layer M9 -resistance $::m9_resistance
     set_dont_use $::dont_use_cells
     set_max_fanout $::max_fanout [current_design]
+    if {$::keep_port_buffers} {
+        set_opt_config -keep_port_buffers 1
+    }
 }
 
 proc load_design {} {
