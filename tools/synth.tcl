@@ -30,6 +30,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
+# A grade may hold the registers of the broadcast, freeze and stall networks
+# to a number of sinks, which the mapper then keeps where it can. No copy is
+# made of a register without a reset under this policy.
+if {$::env(SINK_LIMIT) ne ""} {
+    set_register_copies -max_fanout $::env(SINK_LIMIT) $::env(SINK_REGISTERS)
+}
+
 # ==============================================================================
 # Design
 # ==============================================================================

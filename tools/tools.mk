@@ -13,6 +13,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_EFFORT ?= high
 SLVT_PRICE   ?= 0.5
 SYNTH_MARGIN ?= 0.05
+SINK_LIMIT   ?=
 SYNTH_RUN     = $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 SYNTH_LINT    = $(SYNTH) lint --rules chip --top $(DESIGN_TOP) $(addprefix --ours ,$(LINT_MODELS))
 
