@@ -178,5 +178,5 @@ puts $report ""
 close $report
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $report_file
-report_checks -path_delay max -corner slow -digits 1 >> $report_file
+report_checks -path_delay max -corner slow -group_path_count 1 -digits 1 >> $report_file
 puts "endpoint_classes: $report_file"
