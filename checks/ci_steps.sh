@@ -86,6 +86,7 @@ step eco-equivalence     make eco1-equivalence THREADS="$threads"
 
 # Speed grade 1.5 GHz: function at the grade's clocks, layout through
 # routing, early sign-off on its placement, and equivalence
+step grade-source        make grade-src
 step grade-function      signoff run signoff/poteau_qkv_1p5ghz.toml --only lock,design,bench \
                              --out build/signoff/ci-grade-function -j "$threads"
 step grade-layout        make grade-final THREADS="$threads"
