@@ -12,7 +12,11 @@ its cases through the specification, the interface and the RTL. Items Q1 to
 Q6 come from a review of the saturation status change of release 1.1, made
 before its patch from the requirements, the specification, the proposed
 register text and the RTL patch, with unit simulations of the changed drain
-and configuration logic.
+and configuration logic. Items G1 to G5 come from a review of the plan of
+the 1.5 GHz speed grade (Poteau-QKV Block Specification, section 16), made
+from the requirements, the plan and the grade's limits, which re-timed the
+sign-off tables of release 1.1 at 666 ps by hand and recomputed the port
+budgets, the energy base and the macro power.
 Each finding below gives the failing case, its severity, the fix that the
 specification now holds, and the testbench run (``+test=NAME``) or flow run
 that covers it.
@@ -242,3 +246,65 @@ that covers it.
        clamp of ``x`` in terms of the round-to-odd value.
      - ``core_reset`` and ``cfg_reset`` (``SAT`` across each reset alone in
        mid-traffic, and a read in the first cycle after it)
+   * - G1
+     - The one row ``*`` of the locked list of open items matches every
+       configuration, so a row such as
+       ``poteau_qkv:slack:hold/func/FF`` would pass the lock check and a
+       released configuration could end OPEN instead of FAIL.
+     - High
+     - None. The row keeps the list free while the testbench is locked.
+       Every release is judged by ``signoff run --release`` on every
+       configuration, which admits no open item, so a row on a released
+       configuration stops its release.
+     - ``signoff run --release`` of the three configurations of release 1.2
+       (run 27)
+   * - G2
+     - With the list of open items moved to ``tb/pending``, the flow gate
+       failed on its missing ``signoff/pending``, and a row of the grade
+       such as ``flow_setup_wns_ps`` would have failed release 1.0's gate as
+       a met figure that must leave the list.
+     - Medium
+     - The gate reads ``tb/pending`` and only the rows of its own
+       configuration, keyed ``CONFIG/flow_FIGURE``. A row naming no figure
+       of the report fails too.
+     - CI's gate steps on release 1.0, ECO 1 and the grade, and the gate's
+       bad inputs: a stale row, and a miss listed under another
+       configuration
+   * - G3
+     - At 666 ps the failing endpoints of release 1.1 are all local multiply
+       and add stages (lane ``product``, ``rotate_low_*``, ``requant_*``,
+       ``rotate_high_*``, lane ``accumulator``). The gather into the drain
+       keeps more than 80 ps, and a later capture clock has no room, because
+       the accumulator's own loop and ``rotate_sum`` are within 1 ps. Moving
+       macros or skewing capture registers cannot help.
+     - Medium
+     - The macro placement of release 1.0 is kept. The levers are, in
+       order, synthesis at 666 ps, SLVT on the cones of these endpoints,
+       and an earlier clock at the launch registers ``operand_*``,
+       ``coefficient_*`` and ``weight_lane``.
+     - ``make grade-measure`` on release 1.1 and grade runs 24 and 25, with
+       the failing endpoints by class in ``runs/grade_1p5ghz.rst``; the
+       floorplan check holds the grade's macros to release 1.0's
+   * - G4
+     - The worst FF hold paths are scan paths between the launch registers
+       of G3 (``weight_lane`` to ``accumulator`` scan input, +9.8 ps). An
+       accumulator clock 8.5 ps later and an SLVT pair of flops (about
+       6 ps) would take it to about -4.7 ps in both modes.
+     - Medium-low
+     - A launch register's clock may move earlier by at most its FF hold
+       slack less 5 ps. A scan flop turned SLVT is checked for hold in both
+       modes. Hold at FF and the hold buffers by class are figures of the
+       grade.
+     - Sign-off hold slack at FF in ``func`` and ``shift``, and
+       ``make hold-buffers`` on the grade's layout (run 26)
+   * - G5
+     - Wording: the ``cfg_clk`` ports and paths lose 86 ps, not 43; the macro
+       power figures feed the power check as well as IR; the floorplan check
+       held starting utilization at 63% plus or minus 0.5%, which a grade
+       netlist 0.6% larger fails; the workload must run at 666 ps for the
+       energy figure.
+     - Low
+     - The specification (section 16) says so. The floorplan check takes
+       the grade's starting utilization from its settings, and the grade's
+       design description gives the testbench 666 ps.
+     - The grade's floorplan check and the power check of run 26

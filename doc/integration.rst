@@ -471,3 +471,42 @@ against +19.4 ps). With
 general hold repair in place of the delay buffers at the register pins, two
 hold ends a few picoseconds short took 454 buffers, because repair may not
 touch any frozen cell.
+
+10 Speed grade at 1.5 GHz
+=========================
+
+The 1.5 GHz grade (Poteau-QKV Block Specification, section 16) is release
+1.1's function in a layout of its own, closed at 666 ps for ``clk`` and
+1,332 ps for ``cfg_clk``. Its outline, pins, pin order, pin layers and
+macros are release 1.0's, and the sign-off command's frozen check holds the
+first four to release 1.0's final DEF, so its abstract occupies the same
+place and its pins meet the same neighbours. The parent's sequencer counts
+are unchanged, because the RTL is.
+
+``make grade-views`` writes the grade's files to ``build/1p5ghz/final`` and
+``build/1p5ghz/views``, with the names and contents of section 2. The
+grade's constraints are those of release 1.0 with the period as their input.
+The stream and AXI4 budgets are the same absolute times, and the AXI4-Lite
+slave and ``irq`` keep half of the ``cfg_clk`` period, 666 ps. A parent that
+takes both grades from one floorplan changes only the timing views and the
+constraints' period.
+
+``make grade-checks`` runs the hand-off check of section 2.1 on the grade's
+views. The largest differences of its timing model from flat timing in run
+26 are listed below.
+
+======  ===========================  ======================================
+Corner  Bound                        Grade's views, run 26
+======  ===========================  ======================================
+SS      At most 1 ps optimistic      0.25 ps (``wgt_`` inputs, hold)
+SS      At most 15 ps pessimistic    0.78 ps (``s_axil_`` outputs, setup)
+FF      At most 1 ps optimistic      0.25 ps (``s_axil_`` inputs, setup)
+FF      At most 15 ps pessimistic    0.80 ps (``s_axil_`` outputs, setup)
+======  ===========================  ======================================
+
+Referred to the parent's clock pin, the ``m_axi_`` outputs keep 1.7 ps of
+setup at SS in flat timing and 1.0 ps on the model, against 39 ps at the
+grade's own sign-off, whose budgets count from the mean clock arrival at the
+registers. A parent whose clock reaches the block's pin later than the tree
+that the block's timing assumes should close these outputs with that
+margin in mind.

@@ -819,3 +819,86 @@ Advance end before the next state read  More than 1,800 edges                   
 Skid FIFO entries never used            2 of 64                                         6
 Starting utilization                    63.3% against 63% (run 13, commit ``5a1eb80``)  13.1
 ======================================  ==============================================  =======
+
+16 Speed grade at 1.5 GHz
+=========================
+
+A second speed grade of the block runs ``clk`` at 666 ps (1.5 GHz) and
+``cfg_clk`` at 1,332 ps, divided from the same source with aligned rising
+edges. Its function is that of release 1.1, the RTL of release 1.0 with the
+saturation status of the Poteau-QKV Interface, section 8.5, so a layer still
+takes 98,792 cycles at 64 lanes, and the same layer takes 6.5% less time.
+The grade is a layout of its own from synthesis on, built in
+``build/1p5ghz``, and its netlists are proven equal to the same RTL. It keeps
+the outline, the pins, their order and layers, and the macro placement of
+release 1.0, so it drops into the same place in the NPU core. Its sign-off
+configuration is ``signoff/poteau_qkv_1p5ghz.toml``, with the grade's own
+locked limits.
+
+16.1 Clocks and port budgets
+----------------------------
+
+The functional constraints are the release's file, read with the grade's
+period. The stream and AXI4 budgets are the same absolute times as at
+709 ps, so the core-clock ports keep 43 ps less for their own paths, and the
+configuration slave and ``irq`` keep half of the ``cfg_clk`` period, 86 ps
+less than before. The remainders, worked out as in section 15, are listed
+below.
+
+==========================  =======  =========  =======  ====================
+Ports                       Budget   Remainder  Nominal  Remainder at 709 ps
+==========================  =======  =========  =======  ====================
+``wgt_*``                   390 ps   255 ps     243 ps   298 ps
+``act_*``                   320 ps   325 ps     310 ps   368 ps
+``qry_*``                   285 ps   360 ps     343 ps   403 ps
+``m_axi_*`` and ``rst_n``   355 ps   290 ps     276 ps   333 ps
+``s_axil_*`` and ``irq``    666 ps   645 ps     614 ps   688 ps
+``cfg_rst_n``               355 ps   956 ps     910 ps   1,042 ps
+==========================  =======  =========  =======  ====================
+
+Mode ``shift`` is unchanged, and the uncertainties stay 21 ps for setup and
+8 ps for hold.
+
+16.2 Netlist and floorplan
+--------------------------
+
+At 666 ps every endpoint that fails on release 1.1's layout lies in a local
+multiply or add stage: the lanes' ``product`` and ``accumulator``, and the
+drain's ``rotate_low_*``, ``rotate_high_*`` and ``requant_low`` and
+``requant_high``. The gather into the drain keeps more than 80 ps, and no
+failing path passes a macro or the bend, so the macro placement stays. The
+levers are taken in this order, each only as far as slack asks for it:
+synthesis at the grade's period, SLVT cells in the cones of these endpoints,
+and an earlier clock at launch registers that have room on their input side
+(``operand_*``, ``coefficient_*``, ``weight_lane``). A launch register's
+clock may move earlier by at most its FF hold slack less the flow's 5 ps,
+because the worst FF hold paths are scan paths between these registers.
+
+The grade's synthesis also holds the registers of the broadcast, freeze and
+stall networks to 47 sinks, one under the limit of 48 for the scan input
+that layout adds. Its netlist is compared with that of release 1.1 below.
+
+=================  ==================  ==================
+Class              Release 1.1         Grade
+=================  ==================  ==================
+Logic cells        41,080              44,477
+Registers          12,826              12,826
+Standard cells     53,915              57,312
+Area (um2)         8,138               8,468
+=================  ==================  ==================
+
+The outline is frozen, so the starting utilization of the grade is a
+measured figure, 64.4% against release 1.0's 63.3%, and the floorplan check
+holds the grade to its own figure within 0.5%. The layout keeps every port
+buffer, because setup repair at 666 ps otherwise joined logic straight to
+two port nets.
+
+16.3 Power
+----------
+
+The power and IR checks add 1.6 mW for each 256x64 or 64x256 macro and
+0.54 mW for each smaller macro, the figures of section 8 scaled by
+709/666. The testbench runs the workload at the grade's clocks, so the
+workload's energy is that of 666 ps, and it may exceed that of release 1.1
+(8,847 nJ) by at most 5%, 9,290 nJ. SLVT cells, upsizing and hold buffers
+are therefore spent only where slack asks for them.
