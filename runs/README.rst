@@ -36,6 +36,11 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 20     trial     ECO stage       +18.6    0        +7.8     0         0      n/a       ``eco1.rst``
 21     5d8af78   sign-off PASS   +18.5    0        +6.5     0         0      9,915     ``eco1.rst``
 22     5d8af78   release PASS    +18.5    0        +6.5     0         0      9,915     ``eco1.rst``
+23     trial     part sign-off   -24.5    -1,264   +6.5     0         0      9,915     ``grade_1p5ghz.rst``
+24     trial     part sign-off   +11.5    0        +7.9     1         0      n/a       ``grade_1p5ghz.rst``
+25     trial     sign-off        +13.3    0        +7.5     1         0      10,188    ``grade_1p5ghz.rst``
+26     d9f1ed9   sign-off PASS   +13.3    0        +7.5     1         0      10,188    ``grade_1p5ghz.rst``
+27     d9f1ed9   release PASS    +13.3    0        +7.5     1         0      10,188    ``grade_1p5ghz.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -62,3 +67,19 @@ folder of its own, on release 1.0's database. Run 21 is a ``make signoff
 SIGNOFF_OPTS=--record`` from a clean checkout of commit ``5d8af78``, which
 signed off release 1.0 and ECO 1 and recorded the ECO's figures. Run 22 is
 ``signoff run --release`` of both configurations on the same checkout.
+
+Runs 23 to 27 are those of the 1.5 GHz grade (release 1.2), timed at
+666 ps. Run 23 timed release 1.1's final layout at the grade's period, with
+sign-off's slack check and with the router's timer (``make grade-measure``),
+whose figures the table gives. Runs 24 and 25 were the grade's two layouts
+in build folders of their own. Run 24 was stopped after sign-off's slack
+and electrical checks and the project's fanout check, and run 25 was judged
+with every sign-off check. Run 26 is a ``make signoff SIGNOFF_OPTS=--record``
+from a clean checkout of commit ``d9f1ed9``, which rebuilt and signed off
+releases 1.0 and 1.1 and the grade, and run 27 is ``signoff run --release``
+of the three configurations on a second checkout of that commit with the
+same build. The command found no lock to compare beside the first checkout
+and left its lock check out in run 26, and ran it in run 27. From run 24 on the
+overflow column gives the tracks short after the last global route, which
+the detailed router then resolved without a violation. The release's
+layout has one such track as well.

@@ -14,6 +14,21 @@ poteau_qkv,setup_slack_ns,0.026146
 poteau_qkv,synth_cells,54092
 poteau_qkv,timed_endpoints,54540
 poteau_qkv,wire_length_um,402393
+poteau_qkv_1p5ghz,bench_lanes,64
+poteau_qkv_1p5ghz,bench_layer_cycles,98792
+poteau_qkv_1p5ghz,cell_area_um2,10188
+poteau_qkv_1p5ghz,core_area_um2,31942.4
+poteau_qkv_1p5ghz,die_area_um2,32741
+poteau_qkv_1p5ghz,excepted_endpoints,0
+poteau_qkv_1p5ghz,exceptions,2
+poteau_qkv_1p5ghz,hold_slack_ns,0.004461
+poteau_qkv_1p5ghz,layer_cycles_at_64_lanes,98792
+poteau_qkv_1p5ghz,period_ns,0.666
+poteau_qkv_1p5ghz,power_mw,127.348
+poteau_qkv_1p5ghz,setup_slack_ns,0.018922
+poteau_qkv_1p5ghz,synth_cells,57312
+poteau_qkv_1p5ghz,timed_endpoints,54588
+poteau_qkv_1p5ghz,wire_length_um,409849
 poteau_qkv_eco1,bench_lanes,64
 poteau_qkv_eco1,bench_layer_cycles,98792
 poteau_qkv_eco1,cell_area_um2,9914.59
