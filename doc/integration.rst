@@ -189,8 +189,8 @@ The parent supplies the clocks and resets listed below.
 ===============  ===================================================================
 Port             Supply
 ===============  ===================================================================
-``clk``          709 ps in ``func``, 10 ns in ``shift``
-``cfg_clk``      1,418 ps in ``func``, divided from the source of ``clk`` with its
+``clk``          709 ps in ``func`` (666 ps in the 1.5 GHz grade), 10 ns in ``shift``
+``cfg_clk``      Twice the ``clk`` period in ``func``, divided from the source of ``clk`` with its
                  rising edges on rising edges of ``clk``, 10 ns in ``shift`` with
                  edges aligned
 ``rst_n``        Active low, synchronous to ``clk``, at least 4 ``clk`` cycles

@@ -11,8 +11,9 @@ slave and ``irq`` is timed on ``clk``.
 =======================  =====  =====  ====================================================
 Port                     Dir    Bits   Function
 =======================  =====  =====  ====================================================
-``clk``                  in     1      Core clock, 709 ps
-``cfg_clk``              in     1      Configuration clock, 1,418 ps, edges aligned to ``clk``
+``clk``                  in     1      Core clock, 709 ps (666 ps in the 1.5 GHz grade)
+``cfg_clk``              in     1      Configuration clock, twice the ``clk`` period, edges
+                                       aligned to ``clk``
 ``rst_n``                in     1      Core reset, active low, synchronous to ``clk``
 ``cfg_rst_n``            in     1      Configuration reset, active low, synchronous to ``cfg_clk``
 ``wgt_valid``            in     1      Weight beat valid
