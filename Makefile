@@ -62,13 +62,15 @@ SDC_FUNC     := constraints/func.sdc
 SDC_SHIFT    := constraints/shift.sdc
 
 # Core clock period in ps, which the functional constraints take as input,
-# and the settings file of a speed grade, which none of the release's
-# layout stages reads
+# the settings file of another layout of the block (a speed grade, or
+# release 1.3 with spare cells), and that layout's own stage scripts, none of
+# which release 1.0's layout stages read
 CLOCK_PERIOD ?= 709
-LAYOUT_GRADE ?=
+LAYOUT_SETTINGS ?=
+LAYOUT_SCRIPTS  ?=
 
 export FLOW_HOME DESIGN_TOP RTL_FILES RTL_PARAMS PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST CELL_LEFS \
-       TECH_LEF MACRO_LIBS MACRO_LEFS DONT_USE SDC_FUNC SDC_SHIFT THREADS CLOCK_PERIOD LAYOUT_GRADE
+       TECH_LEF MACRO_LIBS MACRO_LEFS DONT_USE SDC_FUNC SDC_SHIFT THREADS CLOCK_PERIOD LAYOUT_SETTINGS
 
 # ==============================================================================
 # Content stamps
@@ -76,12 +78,14 @@ export FLOW_HOME DESIGN_TOP RTL_FILES RTL_PARAMS PLATFORM_DIR CELL_LIBS CELL_LIB
 
 # A stamp lists the hashes of a stage's inputs and its settings. It is written
 # only when that list changes, so a stage is redone when the content of its
-# inputs changes and not when only their dates do.
+# inputs changes and not when only their dates do. Each make writes its own
+# temporary list, since two layouts built side by side share some stamps.
 define stamp_rule
 $(STAMPS)/$(1): $(2) FORCE | $(STAMPS)
-	@printf '%s\n' '$$(subst ','\'',$(3))' > $$@.new
-	@sha256sum $(2) >> $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	printf '%s\n' '$$(subst ','\'',$(3))' > $$$$new; \
+	sha256sum $(2) >> $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(STAMPS):
@@ -152,13 +156,13 @@ equivalence: $(REFERENCE_V) $(NETLIST)
 # ==============================================================================
 
 # Every file in flow/ that is not a stage script is a setting of every stage,
-# but for the scripts that only read a finished layout and the settings of
-# the speed grades, which count only in their own grade.
+# but for the scripts that only read a finished layout and the settings and
+# scripts of the other layouts, which count only in their own layout.
 STAGES       := floorplan place cts route eco final
 LAYOUT_READERS := flow/gds.py flow/views.tcl flow/liberty_derate.py flow/picture.tcl flow/palette.py
-GRADE_FILES  := $(wildcard flow/grade_*.tcl)
-FLOW_SHARED   = $(filter-out $(STAGES:%=flow/%.tcl) $(LAYOUT_READERS) $(GRADE_FILES),$(wildcard flow/*)) \
-                $(LAYOUT_GRADE)
+VARIANT_FILES := $(wildcard flow/grade_*.tcl flow/spares*.tcl)
+FLOW_SHARED   = $(filter-out $(STAGES:%=flow/%.tcl) $(LAYOUT_READERS) $(VARIANT_FILES),$(wildcard flow/*)) \
+                $(LAYOUT_SETTINGS) $(LAYOUT_SCRIPTS)
 stage_db      = $(BUILD)/$(1)/$(DESIGN_TOP).odb
 
 # $(call stage_rule,STAGE,INPUT)
@@ -202,7 +206,7 @@ MACROS_OF    ?=
 # $(call layout_checks,DEF)
 define layout_checks
 	python3 checks/floorplan_check.py --def $(1) --lef $(LAYOUT_LEFS) \
-	    --settings flow/settings.tcl $(LAYOUT_GRADE) --floorplan-report $(FLOORPLAN_RPT) \
+	    --settings flow/settings.tcl $(LAYOUT_SETTINGS) --floorplan-report $(FLOORPLAN_RPT) \
 	    $(if $(MACROS_OF),--macros-of $(MACROS_OF))
 	CHECK_DEF=$(1) openroad -no_init -exit checks/fanout_check.tcl
 	CHECK_DEF=$(1) openroad -no_init -exit checks/vt_share.tcl
@@ -410,6 +414,42 @@ picture-routed: $(ROUTED_DB)
 .PHONY: check-placed check-routed check-bad-inputs picture picture-routed
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Count, reach, area share, tie and scan connections and free tracks of the
+# spare groups on the routed design, and the global route's overflow
+SPARE_REPORT  := $(BUILD)/eco/spare_check.rpt
+ROUTE_LOG     := $(BUILD)/route/route.log
+
+# $(call spare_check,DEF,REPORT)
+spare_check   = python3 checks/spare_check.py --def $(1) --lef $(LAYOUT_LEFS) \
+                    --settings flow/settings.tcl $(LAYOUT_SETTINGS) --route-log $(ROUTE_LOG) --report $(2)
+
+spare-check: $(ROUTED_DB)
+	$(call spare_check,$(ROUTED_DEF),$(SPARE_REPORT))
+
+# The check must fail on the routed layout with one group removed, a group
+# whose row sites no other group reaches.
+SPARE_DROPPED ?= spare_clk_30
+
+spare-check-fails: $(ROUTED_DB)
+	@mkdir -p $(FAULT_DIR)
+	python3 checks/def_drop_group.py --def $(ROUTED_DEF) --group $(SPARE_DROPPED) \
+	    --output $(FAULT_DIR)/spare_dropped.def
+	@$(call expect_failure,$(FAULT_DIR)/spare_dropped.log,FAIL .*reach, \
+	    $(call spare_check,$(FAULT_DIR)/spare_dropped.def,$(FAULT_DIR)/spare_dropped.rpt))
+
+# Routed layout with the spare cells marked
+spare-picture: $(ROUTED_DB)
+	awk '$$1 == "-" && $$2 ~ /^spare_/ { print "inserted", $$2 }' $(ROUTED_DEF) > $(BUILD)/eco/spare_cells.lst
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_CHANGES=$(BUILD)/eco/spare_cells.lst \
+	    PICTURE_MACRO_LEFS="$(MACRO_LEFS)" PICTURE_PNG=$(BUILD)/eco/$(DESIGN_TOP).png \
+	    $(KLAYOUT) -b -r eco/picture.py
+
+.PHONY: spare-check spare-check-fails spare-picture
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 
@@ -421,7 +461,7 @@ SIGNOFF_OPTS ?=
 # measure: floorplan and scan targets, fanout and threshold share on the
 # placed and routed design, scan shift and four-state reset simulations, the
 # hand-off views in a parent, and the hold buffer count by path class.
-signoff: final views eco1 grade-views
+signoff: final views eco1 grade-views spares-views
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory check-placed check-routed clock-tree scan-sim reset-x-sim handoff \
@@ -430,6 +470,8 @@ signoff: final views eco1 grade-views
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks grade-classes || status=1; \
+	signoff run $(SPARES_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
+	$(MAKE) --no-print-directory spares-checks || status=1; \
 	exit $$status
 
 # Insertion delay and skew of each tree, over every register and SRAM clock
@@ -686,7 +728,7 @@ GRADE_CONFIG   := signoff/$(DESIGN_TOP)_$(GRADE_NAME).toml
 GRADE_SYNTH    := SINK_LIMIT=47
 
 GRADE_MAKE      = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES="$(ECO_RTL)" \
-                  CLOCK_PERIOD=$(GRADE_PERIOD) LAYOUT_GRADE=$(GRADE_SETTINGS) $(GRADE_SYNTH) \
+                  CLOCK_PERIOD=$(GRADE_PERIOD) LAYOUT_SETTINGS=$(GRADE_SETTINGS) $(GRADE_SYNTH) \
                   MACROS_OF=$(FINAL_DEF) \
                   MODEL_SOURCES="$$(ls $(ECO_SRC)/model/poteau_model/*.py | tr '\n' ' ')" \
                   POWER_TABLE=$(BUILD)/signoff/$(DESIGN_TOP)_$(GRADE_NAME)/power/instances.tsv
@@ -734,7 +776,7 @@ grade-measure: eco1
 
 grade-classes: grade-final
 	INPUT=$(GRADE_BUILD)/final/$(DESIGN_TOP).odb STAGE_DIR=$(GRADE_BUILD)/final CLOCK_PERIOD=$(GRADE_PERIOD) \
-	    LAYOUT_GRADE=$(GRADE_SETTINGS) \
+	    LAYOUT_SETTINGS=$(GRADE_SETTINGS) \
 	    $(PNR) $(PNR_OPTS) -log $(GRADE_BUILD)/final/endpoint_classes.log checks/endpoint_classes.tcl
 	@head -22 $(GRADE_BUILD)/final/endpoint_classes.rpt
 
@@ -746,3 +788,63 @@ grade-picture: grade-route
 
 .PHONY: grade-src grade-synth grade-place grade-route grade-final grade-views grade-layout-checks \
         grade-checks grade-measure grade-classes grade-equivalence grade-picture
+
+# ==============================================================================
+# Release 1.3: spare cells
+# ==============================================================================
+
+# Release 1.3 is release 1.1's function, the patched copy of ECO 1, laid out
+# anew from synthesis at 709 ps in a build folder of its own, with the spare
+# stage turned on. Its layout settings stand in SPARES_SETTINGS, read after
+# the release's, and its spare stage is a flow script of its own that the
+# placement stage runs after the first global placement. Outline, pins and
+# macro placement are release 1.0's.
+SPARES_NAME     := spares
+SPARES_BUILD    := $(BUILD)/$(SPARES_NAME)
+SPARES_SETTINGS := flow/spares.tcl
+SPARES_SCRIPTS  := flow/spare_cells.tcl
+SPARES_CONFIG   := signoff/$(DESIGN_TOP)_$(SPARES_NAME).toml
+# The specification's 48 sinks less the scan input that layout adds
+SPARES_SYNTH    := SINK_LIMIT=47
+
+SPARES_MAKE      = $(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) RTL_FILES="$(ECO_RTL)" \
+                   CLOCK_PERIOD=709 LAYOUT_SETTINGS=$(SPARES_SETTINGS) LAYOUT_SCRIPTS="$(SPARES_SCRIPTS)" \
+                   $(SPARES_SYNTH) MACROS_OF=$(FINAL_DEF) \
+                   MODEL_SOURCES="$$(ls $(ECO_SRC)/model/poteau_model/*.py | tr '\n' ' ')" \
+                   POWER_TABLE=$(BUILD)/signoff/$(DESIGN_TOP)_$(SPARES_NAME)/power/instances.tsv
+
+spares-synth: $(ECO_DESIGN)
+	@$(SPARES_MAKE) synth
+
+spares-place: $(ECO_DESIGN)
+	@$(SPARES_MAKE) place
+
+# Through the ECO stage, as CI runs it
+spares-route: $(ECO_DESIGN)
+	@$(SPARES_MAKE) eco
+
+spares-final: $(ECO_DESIGN)
+	@$(SPARES_MAKE) final
+
+spares-views: $(ECO_DESIGN)
+	@$(SPARES_MAKE) final views
+
+# The macros are held to release 1.0's final layout.
+spares-layout-checks: spares-route $(call stage_db,final)
+	@$(SPARES_MAKE) check-placed check-routed spare-check
+
+spares-checks: spares-views $(call stage_db,final)
+	@$(SPARES_MAKE) check-placed check-routed spare-check clock-tree scan-sim reset-x-sim handoff \
+	    hold-buffers
+
+spares-equivalence: spares-final
+	@$(SPARES_MAKE) equivalence NETLIST=$(SPARES_BUILD)/final/$(DESIGN_TOP).v
+
+spares-check-fails: spares-route
+	@$(SPARES_MAKE) spare-check-fails
+
+spares-picture: spares-route
+	@$(SPARES_MAKE) spare-picture
+
+.PHONY: spares-synth spares-place spares-route spares-final spares-views spares-layout-checks \
+        spares-checks spares-check-fails spares-equivalence spares-picture

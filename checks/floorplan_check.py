@@ -55,6 +55,7 @@ REPORT_KEYS = ("cell_area_um2", "macro_area_um2", "core_area_um2", "start_utiliz
 
 BUFFER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
 
 
 class Findings:
@@ -170,24 +171,28 @@ def check_utilization(design, library, report, core_area, target, findings):
     units = design.units
     macro_area = 0.0
     cell_area = 0.0
+    spare_area = 0.0
     macros = 0
-    for component in design.components.values():
+    for name, component in design.components.items():
         width, height = library.sizes[component["master"]]
         if library.classes.get(component["master"]) == "BLOCK":
             macro_area += width * height
             macros += 1
         elif not PHYSICAL.match(component["master"]):
             cell_area += width * height
+            if name.startswith(SPARE_PREFIX):
+                spare_area += width * height
     findings.check(macros == MACRO_COUNT, "%d macros, expected %d" % (macros, MACRO_COUNT))
     findings.check(abs(macro_area - MACRO_AREA) < 1.0, "macro area %.1f um2, expected %.0f" % (macro_area, MACRO_AREA))
     findings.check(abs(report["core_area_um2"] / core_area - 1) < 1e-3,
                    "L core area %.1f um2 differs from the floorplan's %.1f" % (core_area, report["core_area_um2"]))
-    start = (report["cell_area_um2"] + report["macro_area_um2"]) / core_area
+    # Spare cells are placed after the floorplan and count into the start.
+    start = (report["cell_area_um2"] + spare_area + report["macro_area_um2"]) / core_area
     findings.check(abs(start - target) <= UTILIZATION_TOLERANCE,
                    "starting utilization %.4f, target %.4f" % (start, target))
     placed = (cell_area + macro_area) / core_area
-    print("utilization: L core %.1f um2, start %.4f (netlist %.1f um2 + macros %.1f um2), now %.4f"
-          % (core_area, start, report["cell_area_um2"], report["macro_area_um2"], placed))
+    print("utilization: L core %.1f um2, start %.4f (netlist %.1f um2 + spares %.1f um2 + macros %.1f um2), now %.4f"
+          % (core_area, start, report["cell_area_um2"], spare_area, report["macro_area_um2"], placed))
 
 
 def check_keep_out(design, library, outline, findings):

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set clock_tree_built 1
-load_design
+load_design [expr {!$extract_before_sdc}]
 
 set block [ord::get_db_block]
 
@@ -111,6 +111,9 @@ proc port_hold_ends {{to {}}} {
 #------------------------------------------------------------------------------
 
 extract_for_timing before
+if {$extract_before_sdc} {
+    set_timing_environment
+}
 set before [figures]
 print_figures before $before
 elapsed "extraction"

@@ -11,7 +11,7 @@ proc elapsed {step} {
 }
 
 #------------------------------------------------------------------------------
-# First placement and scan chains
+# Placement and scan chains
 #------------------------------------------------------------------------------
 
 # Every switching port gets its own buffer, so the port's load and slew do
@@ -23,15 +23,21 @@ buffer_ports -inputs -outputs
 global_placement -density $place_density
 elapsed "first placement"
 
-source [file join $flow_dir scan_stitch.tcl]
-elapsed "scan stitching"
-
-#------------------------------------------------------------------------------
-# Timing-driven placement
-#------------------------------------------------------------------------------
-
-global_placement -timing_driven -skip_initial_place -density $place_density
-elapsed "timing-driven placement"
+# Spare groups go in once timing-driven placement has settled the slave's
+# registers, whose region they must reach, and scan stitching follows them.
+if {$spare_cells} {
+    global_placement -timing_driven -skip_initial_place -density $place_density
+    elapsed "timing-driven placement"
+    source [file join $flow_dir spare_cells.tcl]
+    elapsed "spare cells"
+    source [file join $flow_dir scan_stitch.tcl]
+    elapsed "scan stitching"
+} else {
+    source [file join $flow_dir scan_stitch.tcl]
+    elapsed "scan stitching"
+    global_placement -timing_driven -skip_initial_place -density $place_density
+    elapsed "timing-driven placement"
+}
 
 # The fanout bound also splits the scan enable into a tree, which the mode's
 # case analysis would otherwise leave whole.

@@ -105,6 +105,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set shift_net [new_net scan_in]
         $scan_in_term connect $shift_net
     }
+    # Own input buffer of the chain
+    if {$scan_in_buffer ne ""} {
+        set buffer [add_cell $scan_in_buffer scan_in_buffer_$chain [[lindex $members 0] getLocation]]
+        [$buffer findITerm A] connect $shift_net
+        set shift_net [new_net scan_in]
+        [$buffer findITerm Y] connect $shift_net
+    }
 
     set previous ""
     set lockups 0

@@ -129,6 +129,8 @@ set scan_in_port       scan_in
 set scan_out_port      scan_out
 set lockup_cell        DLLx1_ASAP7_75t_L
 set scan_out_buffer    BUFx2_ASAP7_75t_L
+# None in releases 1.0 to 1.2, whose scan inputs meet a hold buffer instead
+set scan_in_buffer     ""
 # Strip height of the serpentine order in which chains are cut
 set scan_strip_height  8.64
 
@@ -162,15 +164,26 @@ set hold_margin        5
 set port_hold_margin   10
 set port_hold_buffer   BUFx2_ASAP7_75t_L
 set port_hold_steps    3
+# With 1 the ECO stage reads the constraints after its extraction, so that
+# the port budgets' reference register is picked on the routed tree.
+set extract_before_sdc 0
 
 #------------------------------------------------------------------------------
-# Speed grade
+# Spare cells
 #------------------------------------------------------------------------------
 
-# A speed grade's own settings follow these and override them.
-set layout_grade [setting_from_env LAYOUT_GRADE ""]
-if {$layout_grade ne ""} {
-    source [file join $project_dir $layout_grade]
+# Releases 1.0 to 1.2 carry no spare cells.
+set spare_cells        0
+
+#------------------------------------------------------------------------------
+# Other layouts
+#------------------------------------------------------------------------------
+
+# The settings of another layout of the block, a speed grade or release 1.3,
+# follow these and override them.
+set layout_settings [setting_from_env LAYOUT_SETTINGS ""]
+if {$layout_settings ne ""} {
+    source [file join $project_dir $layout_settings]
 }
 
 #------------------------------------------------------------------------------
@@ -204,7 +217,7 @@ proc set_timing_environment {} {
     }
 }
 
-proc load_design {} {
+proc load_design {{constraints 1}} {
     file mkdir $::stage_dir
     set_thread_count $::threads
     read_libraries
@@ -212,7 +225,9 @@ proc load_design {} {
         error "missing $::stage_input"
     }
     read_db $::stage_input
-    set_timing_environment
+    if {$constraints} {
+        set_timing_environment
+    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
