@@ -39,6 +39,106 @@ expect_failure() {
 gate_figures=(setup_wns_ps hold_wns_ps router_violations unrouted_nets
               unplaced_instances placement_errors floating_supply)
 
+#------------------------------------------------------------------------------
+# Release 1.0 and ECO 1
+#------------------------------------------------------------------------------
+
+release_steps() {
+    local threads=$1
+
+    # Layout at full size, through detailed routing
+    step layout              make final THREADS="$threads"
+    step layout-gate         python3 checks/flow_gate.py build/eco/gate.rpt --config poteau_qkv \
+                                 --require "${gate_figures[@]}"
+    step layout-gate-fails   expect_failure python3 checks/flow_gate.py tests/cases/gate/negative_slack.rpt \
+                                 --config poteau_qkv --pending tests/cases/gate/other_config.pending
+    step layout-gate-stale   expect_failure python3 checks/flow_gate.py tests/cases/gate/met_slack.rpt \
+                                 --config poteau_qkv --pending tests/cases/gate/stale.pending
+    step early               signoff run signoff/poteau_qkv.toml --early build/place/poteau_qkv.def \
+                                 --out build/signoff/ci-early -j "$threads"
+    step layout-checks       make check-placed check-routed
+    step layout-checks-fail  make check-bad-inputs
+
+    # Hand-off views in a parent: placement, GDS notch and timing model
+    step handoff             make handoff THREADS="$threads"
+    step handoff-fails       make handoff-fails THREADS="$threads"
+
+    # Equivalence of the final netlist with the RTL
+    step equivalence         make equivalence NETLIST=build/final/poteau_qkv.v THREADS="$threads"
+
+    # Scan and reset simulations
+    step scan-shift          make scan-sim
+    step scan-shift-fails    make scan-sim-faults
+    step reset-known         make reset-x-sim
+    step reset-known-fails   make reset-x-sim-faults
+
+    # ECO 1: its layout through routing on release 1.0's final database
+    step eco-layout          make eco1-route THREADS="$threads"
+    step eco-layout-gate     python3 checks/flow_gate.py build/eco1/patch/gate.rpt --config poteau_qkv_eco1 \
+                                 --require "${gate_figures[@]}"
+    step eco-equivalence     make eco1-equivalence THREADS="$threads"
+}
+
+#------------------------------------------------------------------------------
+# Layouts of release 1.1's sources: 1.5 GHz grade and release 1.3
+#------------------------------------------------------------------------------
+
+# Neither reads release 1.0's layout until their layout checks, which hold
+# the macros to it and so run after both branches.
+new_layout_steps() {
+    local threads=$1
+
+    step grade-function      signoff run signoff/poteau_qkv_1p5ghz.toml --only lock,design,bench \
+                                 --out build/signoff/ci-grade-function -j "$threads"
+    step grade-layout        make grade-final THREADS="$threads"
+    step grade-layout-gate   python3 checks/flow_gate.py build/1p5ghz/eco/gate.rpt --config poteau_qkv_1p5ghz \
+                                 --require "${gate_figures[@]}"
+    step grade-early         signoff run signoff/poteau_qkv_1p5ghz.toml --early build/1p5ghz/place/poteau_qkv.def \
+                                 --out build/signoff/ci-grade-early -j "$threads"
+    step grade-equivalence   make grade-equivalence THREADS="$threads"
+
+    step spares-function     signoff run signoff/poteau_qkv_spares.toml --only lock,design,bench \
+                                 --out build/signoff/ci-spares-function -j "$threads"
+    step spares-layout       make spares-final THREADS="$threads"
+    step spares-layout-gate  python3 checks/flow_gate.py build/spares/eco/gate.rpt --config poteau_qkv_spares \
+                                 --require "${gate_figures[@]}"
+    step spares-early        signoff run signoff/poteau_qkv_spares.toml --early build/spares/place/poteau_qkv.def \
+                                 --out build/signoff/ci-spares-early -j "$threads"
+    step spares-equivalence  make spares-equivalence THREADS="$threads"
+}
+
+# A branch of steps in the background, its counts and failures in a file
+branch() {
+    local name=$1
+    shift
+    (
+        passed=0
+        failed=0
+        failed_steps=()
+        "$@" > "$log_dir/branch-$name.out" 2>&1
+        echo "$passed $failed ${failed_steps[*]}" > "$log_dir/branch-$name.count"
+    ) &
+}
+
+join_branch() {
+    local name=$1
+    cat "$log_dir/branch-$name.out"
+    if ! read -r branch_passed branch_failed branch_steps < "$log_dir/branch-$name.count"; then
+        failed=$((failed + 1))
+        failed_steps+=("branch-$name")
+        return
+    fi
+    passed=$((passed + branch_passed))
+    failed=$((failed + branch_failed))
+    if ((branch_failed > 0)); then
+        failed_steps+=($branch_steps)
+    fi
+}
+
+#------------------------------------------------------------------------------
+# Steps
+#------------------------------------------------------------------------------
+
 # Model
 step model-unit          make model-test
 step model-cases         python3 tests/cases/generate.py --check
@@ -47,55 +147,27 @@ step model-cases         python3 tests/cases/generate.py --check
 step function            signoff run signoff/poteau_qkv.toml --only lock,design,bench,coverage,mutants \
                              --out build/signoff/ci-function -j "$threads"
 
-# Layout at full size, through detailed routing
-step layout              make final THREADS="$threads"
-step layout-gate         python3 checks/flow_gate.py build/eco/gate.rpt --config poteau_qkv \
-                             --require "${gate_figures[@]}"
-step layout-gate-fails   expect_failure python3 checks/flow_gate.py tests/cases/gate/negative_slack.rpt \
-                             --config poteau_qkv --pending tests/cases/gate/other_config.pending
-step layout-gate-stale   expect_failure python3 checks/flow_gate.py tests/cases/gate/met_slack.rpt \
-                             --config poteau_qkv --pending tests/cases/gate/stale.pending
-step early               signoff run signoff/poteau_qkv.toml --early build/place/poteau_qkv.def \
-                             --out build/signoff/ci-early -j "$threads"
-step layout-checks       make check-placed check-routed
-step layout-checks-fail  make check-bad-inputs
-
-# Hand-off views in a parent: placement, GDS notch and timing model
-step handoff             make handoff THREADS="$threads"
-step handoff-fails       make handoff-fails THREADS="$threads"
-
-# Equivalence of the final netlist with the RTL
-step equivalence         make equivalence NETLIST=build/final/poteau_qkv.v THREADS="$threads"
-
-# Scan and reset simulations
-step scan-shift          make scan-sim
-step scan-shift-fails    make scan-sim-faults
-step reset-known         make reset-x-sim
-step reset-known-fails   make reset-x-sim-faults
-
-# ECO 1: patched copy, its function checks, and its layout through routing
+# Patched copy of ECO 1, the sources of the other layouts, and its function
 step eco-source          make eco1-src
 step eco-model           bash -c 'cd build/eco1/src && python3 -m pytest -q tests/model \
                              && python3 tests/cases/generate.py --check'
 step eco-function        signoff run signoff/poteau_qkv_eco1.toml --only lock,design,bench \
                              --out build/signoff/ci-eco-function -j "$threads"
-step eco-layout          make eco1-route THREADS="$threads"
-step eco-layout-gate     python3 checks/flow_gate.py build/eco1/patch/gate.rpt --config poteau_qkv_eco1 \
-                             --require "${gate_figures[@]}"
-step eco-equivalence     make eco1-equivalence THREADS="$threads"
-
-# Speed grade 1.5 GHz: function at the grade's clocks, layout through
-# routing, early sign-off on its placement, and equivalence
 step grade-source        make grade-src
-step grade-function      signoff run signoff/poteau_qkv_1p5ghz.toml --only lock,design,bench \
-                             --out build/signoff/ci-grade-function -j "$threads"
-step grade-layout        make grade-final THREADS="$threads"
-step grade-layout-gate   python3 checks/flow_gate.py build/1p5ghz/eco/gate.rpt --config poteau_qkv_1p5ghz \
-                             --require "${gate_figures[@]}"
-step grade-early         signoff run signoff/poteau_qkv_1p5ghz.toml --early build/1p5ghz/place/poteau_qkv.def \
-                             --out build/signoff/ci-grade-early -j "$threads"
+
+# The release's layouts and the new layouts side by side, each at the
+# signed-off thread count, so that each builds the signed-off layout
+rm -f "$log_dir"/branch-*.count
+branch release release_steps "$threads"
+branch new new_layout_steps "$threads"
+wait
+join_branch release
+join_branch new
+
+# Layout checks of the new layouts, against release 1.0's macro placement
 step grade-checks        make grade-layout-checks
-step grade-equivalence   make grade-equivalence THREADS="$threads"
+step spares-checks       make spares-layout-checks
+step spares-check-fails  make spares-check-fails
 
 echo
 if ((failed > 0)); then
