@@ -429,9 +429,9 @@ spare_check   = python3 checks/spare_check.py --def $(1) --lef $(LAYOUT_LEFS) \
 spare-check: $(ROUTED_DB)
 	$(call spare_check,$(ROUTED_DEF),$(SPARE_REPORT))
 
-# The check must fail on the routed layout with one group removed, a group
-# whose row sites no other group reaches.
-SPARE_DROPPED ?= spare_clk_30
+# The check must fail on the routed layout with one group removed: the grid
+# group at the northwest corner, whose row sites no other group reaches.
+SPARE_DROPPED ?= spare_clk_01
 
 spare-check-fails: $(ROUTED_DB)
 	@mkdir -p $(FAULT_DIR)
@@ -492,6 +492,19 @@ hold-buffers: $(call stage_db,final)
 	    $(PNR) $(PNR_OPTS) -log $(FINAL_DIR)/hold_buffers.log checks/hold_buffers.tcl
 
 .PHONY: hold-buffers
+
+# Worst FF hold of each group of input ports in the ECO stage's view of the
+# final database, with the constraints read ahead of the extraction
+# (sdc_first) and after it (sdc_last)
+port-hold: $(call stage_db,final)
+	for order in 0 1; do \
+	    label=$$([ $$order = 1 ] && echo sdc_last || echo sdc_first); \
+	    INPUT=$(call stage_db,final) STAGE_DIR=$(FINAL_DIR) EXTRACT_BEFORE_SDC=$$order PORT_HOLD_LABEL=$$label \
+	        $(PNR) $(PNR_OPTS) -log $(FINAL_DIR)/port_hold.$$label.log checks/port_hold.tcl; \
+	done
+	@cat $(FINAL_DIR)/port_hold.sdc_first.rpt; tail -n +2 $(FINAL_DIR)/port_hold.sdc_last.rpt
+
+.PHONY: port-hold
 
 # ==============================================================================
 # Model and testbench
@@ -780,6 +793,9 @@ grade-classes: grade-final
 	    $(PNR) $(PNR_OPTS) -log $(GRADE_BUILD)/final/endpoint_classes.log checks/endpoint_classes.tcl
 	@head -22 $(GRADE_BUILD)/final/endpoint_classes.rpt
 
+grade-port-hold: grade-final
+	@$(GRADE_MAKE) port-hold
+
 grade-equivalence: grade-final
 	@$(GRADE_MAKE) equivalence NETLIST=$(GRADE_BUILD)/final/$(DESIGN_TOP).v
 
@@ -787,7 +803,7 @@ grade-picture: grade-route
 	@$(GRADE_MAKE) picture-routed
 
 .PHONY: grade-src grade-synth grade-place grade-route grade-final grade-views grade-layout-checks \
-        grade-checks grade-measure grade-classes grade-equivalence grade-picture
+        grade-checks grade-measure grade-classes grade-port-hold grade-equivalence grade-picture
 
 # ==============================================================================
 # Release 1.3: spare cells
@@ -837,6 +853,9 @@ spares-checks: spares-views $(call stage_db,final)
 	@$(SPARES_MAKE) check-placed check-routed spare-check clock-tree scan-sim reset-x-sim handoff \
 	    hold-buffers
 
+spares-port-hold: spares-final
+	@$(SPARES_MAKE) port-hold
+
 spares-equivalence: spares-final
 	@$(SPARES_MAKE) equivalence NETLIST=$(SPARES_BUILD)/final/$(DESIGN_TOP).v
 
@@ -847,4 +866,4 @@ spares-picture: spares-route
 	@$(SPARES_MAKE) spare-picture
 
 .PHONY: spares-synth spares-place spares-route spares-final spares-views spares-layout-checks \
-        spares-checks spares-check-fails spares-equivalence spares-picture
+        spares-checks spares-check-fails spares-port-hold spares-equivalence spares-picture

@@ -10,9 +10,9 @@
 #------------------------------------------------------------------------------
 
 # The netlist of release 1.1's sources at 709 ps and the spare cells over
-# the frozen outline, as the floorplan check measures them (release 1.3,
-# run 28), not a target
-set start_utilization  0.6358
+# the frozen outline, as the floorplan check measures them (run 29), not a
+# target
+set start_utilization  0.6362
 
 #------------------------------------------------------------------------------
 # Scan
