@@ -10,7 +10,7 @@
 #------------------------------------------------------------------------------
 
 # The netlist of release 1.1's sources at 709 ps and the spare cells over
-# the frozen outline, as the floorplan check measures them (run 29), not a
+# the frozen outline, as the floorplan check measures them (run 32), not a
 # target
 set start_utilization  0.6362
 
@@ -34,8 +34,8 @@ set keep_port_buffers  1
 
 # The tree builder balances a tree only to this limit. At 30 ps the small
 # cfg_clk tree came out 5.9 ps wide before routing, with its port-side leaf
-# early and its gated branch late (release 1.3 trials), against 1.7 ps in
-# release 1.0. At 10 ps both trees are balanced to about 4 ps.
+# early and its gated branch late (run 30), against 1.7 ps in release 1.0.
+# At 10 ps the tree stage gives 4.3 ps on clk and 3.6 ps on cfg_clk (run 31).
 set clock_max_skew     10
 
 #------------------------------------------------------------------------------
