@@ -44,3 +44,18 @@ poteau_qkv_eco1,setup_slack_ns,0.024429
 poteau_qkv_eco1,synth_cells,53915
 poteau_qkv_eco1,timed_endpoints,54588
 poteau_qkv_eco1,wire_length_um,405578
+poteau_qkv_spares,bench_lanes,64
+poteau_qkv_spares,bench_layer_cycles,98792
+poteau_qkv_spares,cell_area_um2,10039.6
+poteau_qkv_spares,core_area_um2,31942.4
+poteau_qkv_spares,die_area_um2,32741
+poteau_qkv_spares,excepted_endpoints,0
+poteau_qkv_spares,exceptions,2
+poteau_qkv_spares,hold_slack_ns,0.006717
+poteau_qkv_spares,layer_cycles_at_64_lanes,98792
+poteau_qkv_spares,period_ns,0.709
+poteau_qkv_spares,power_mw,119.779
+poteau_qkv_spares,setup_slack_ns,0.022975
+poteau_qkv_spares,synth_cells,54131
+poteau_qkv_spares,timed_endpoints,54828
+poteau_qkv_spares,wire_length_um,396398
