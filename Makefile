@@ -442,7 +442,8 @@ spare-check-fails: $(ROUTED_DB)
 
 # Routed layout with the spare cells marked
 spare-picture: $(ROUTED_DB)
-	awk '$$1 == "-" && $$2 ~ /^spare_/ { print "inserted", $$2 }' $(ROUTED_DEF) > $(BUILD)/eco/spare_cells.lst
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$1 == "-" && $$2 ~ /^spare_/ { print "inserted", $$2 }' $(ROUTED_DEF) > $(BUILD)/eco/spare_cells.lst
 	PICTURE_DEF=$(ROUTED_DEF) PICTURE_CHANGES=$(BUILD)/eco/spare_cells.lst \
 	    PICTURE_MACRO_LEFS="$(MACRO_LEFS)" PICTURE_PNG=$(BUILD)/eco/$(DESIGN_TOP).png \
 	    $(KLAYOUT) -b -r eco/picture.py
