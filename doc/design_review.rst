@@ -16,7 +16,10 @@ and configuration logic. Items G1 to G5 come from a review of the plan of
 the 1.5 GHz speed grade (Poteau-QKV Block Specification, section 16), made
 from the requirements, the plan and the grade's limits, which re-timed the
 sign-off tables of release 1.1 at 666 ps by hand and recomputed the port
-budgets, the energy base and the macro power.
+budgets, the energy base and the macro power. Items P1 to P3 come from a
+review of the plan of release 1.3 (Poteau-QKV Block Specification,
+section 17), made from the requirements, the plan and the run records of
+releases 1.0 to 1.2.
 Each finding below gives the failing case, its severity, the fix that the
 specification now holds, and the testbench run (``+test=NAME``) or flow run
 that covers it.
@@ -308,3 +311,40 @@ that covers it.
        the grade's starting utilization from its settings, and the grade's
        design description gives the testbench 666 ps.
      - The grade's floorplan check and the power check of run 26
+   * - P1
+     - With a ``cfg_clk`` register in every grid group, 13 to 37 groups
+       would each need one. Spares in proportion to the domains (about 145
+       of 12,826 registers on ``cfg_clk``) would then mean about 88 ``clk``
+       registers a group, over 4% of the cell area and several mW against
+       the 177 nJ of workload energy that the limit leaves. Read the other
+       way, no group near the slave holds a ``cfg_clk`` register, and
+       ``cfg_clk`` sinks spread over the L spoil its 4 ps skew.
+     - High
+     - Grid groups hold ``clk`` registers only. One ``cfg_clk`` spare
+       register, counted from the slave's part of fix 1, stands at each
+       point of a grid over the slave's region, the box of the central 90%
+       of the slave's registers, and the check measures their reach over it.
+     - The project's spare check on the routed release 1.3, and the
+       ``cfg_clk`` tree's skew in ``make clock-tree`` on its final layout
+   * - P2
+     - The page table and the KV staging stack face each other across a
+       12 um channel about 45 um deep. With groups barred from pin channels,
+       a row site on the channel's centre line is 22.7 to 24.7 um from the
+       nearest legal group, and the tables' access logic, which fix 1
+       changes, sits there.
+     - High
+     - A channel deeper than 20 um takes groups on its centre line, clear of
+       the halos, at most 20 um apart. The check still takes every row site.
+     - The spare check's largest distance, reported per region, and the
+       check seen to fail on the routed layout with one group removed
+   * - P3
+     - A spare register with its scan enable tied low loads its tied data on
+       every shift edge, so every bit ahead of it is lost and all eight
+       chains fail the shift simulation. Tied high, it shifts in functional
+       mode. Either way the floorplan check fails (scan flops or clock
+       gates off ``scan_en``).
+     - High
+     - Every spare register's scan enable is on ``scan_en`` like that of any
+       scan flip-flop, and only its data input is tied.
+     - The scan shift simulation through all eight chains of release 1.3,
+       and the floorplan and scan check

@@ -510,3 +510,42 @@ grade's own sign-off, whose budgets count from the mean clock arrival at the
 registers. A parent whose clock reaches the block's pin later than the tree
 that the block's timing assumes should close these outputs with that
 margin in mind.
+
+11 Release 1.3 and metal-only changes
+=====================================
+
+Release 1.3 (Poteau-QKV Block Specification, section 17) is release 1.1's
+function in a layout of its own at 709 ps, with spare cells. Its outline,
+pins, pin order, pin layers and macros are release 1.0's, so its abstract
+takes the same place in the parent, and the parent's sequencer counts are
+unchanged. ``make spares-views`` writes its files to ``build/spares/final``
+and ``build/spares/views``, with the names and contents of section 2. It
+replaces release 1.1 for new tape-outs.
+
+The spare cells are fixed cells named ``spare_clk_NN_cellK`` and
+``spare_cfg_NN_cellK``, with one tie cell ``spare_*_NN_tie`` and one tie net
+``spare_*_NN_low`` in each group. ``build/spares/place/spare_cells.rpt``
+lists every group with its domain, its kind (grid, channel or gap) and its
+centre. A metal-only change on release 1.3 is made in the order below.
+
+#. The fix is written as RTL and synthesized, and the cells that it needs
+   are counted by type. A fix that needs more than the spares within 20 um
+   of its logic is not a metal-only change.
+#. Spares are taken from the group nearest the changed logic, registers on
+   the changed logic's clock (``cfg_clk`` registers from the
+   ``spare_cfg_*`` positions beside the slave).
+#. Each used input is taken off its group's tie net and joined to its new
+   net, and each used output is joined to its load. A spare register keeps
+   its clock, scan input and scan enable, and only its data pin moves.
+#. The changed nets lose their wires and are routed again, and the rest of
+   the wiring and every cell, tap and fill cell stay where they are.
+#. The changed netlist is proven equal to the fixed RTL, and the change is
+   signed off with a configuration whose ``[frozen]`` table keeps
+   ``base_layers`` with ``ports``, ``pins`` and ``outline`` against release
+   1.3's final DEF.
+
+The project's spare check (``make spares-checks``) measures the room for
+such a change on the routed design: the spare count by type and clock, the
+reach of the groups, the spare share of the standard-cell area, the tie and
+scan connections, the free tracks on M2 to M4 around each group and the
+global route's overflow.

@@ -625,7 +625,9 @@ The specification estimates about 80,000 placed cells. The placed design of
 run 13 holds 61,875 cells, with scan flops, port buffers, hold buffers and
 repair buffers, so even the largest accepted lane count stays about 23% below
 the estimate. A lower lane count would only move further away, and the
-design is neither padded nor cut to reach the estimate.
+design is neither padded nor cut to reach the estimate. Every cell serves the
+function, but for the spare cells of release 1.3 (section 17), which serve
+later fixes.
 
 13 Floorplan
 ============
@@ -902,3 +904,146 @@ The power and IR checks add 1.6 mW for each 256x64 or 64x256 macro and
 workload's energy is that of 666 ps, and it may exceed that of release 1.1
 (8,847 nJ) by at most 5%, 9,290 nJ. SLVT cells, upsizing and hold buffers
 are therefore spent only where slack asks for them.
+
+17 Spare cells and release 1.3
+===============================
+
+Release 1.3 is the 1.41 GHz block laid out again with spare cells, so that
+later fixes can be made in the metal layers alone. Its function is that of
+release 1.1, the RTL of release 1.0 with the saturation status of the
+Poteau-QKV Interface, section 8.5, synthesized at 709 ps and 1,418 ps, so
+its netlists are proven equal to the same RTL and its testbench is the
+locked one. The twelve registers of ECO 1 are now part of synthesis and hang
+on a clock tree built for them. The layout is built from synthesis on in
+``build/spares``, by the same flow scripts and constraint files as the other
+layouts, with the settings of release 1.3 and its spare stage turned on. It
+keeps the outline, the pins, their order and layers, and the macro placement
+of release 1.0. Its sign-off configuration is
+``signoff/poteau_qkv_spares.toml``, with its own locked limits, which are
+those of release 1.0 and a workload energy of at most 9,024 nJ, 2% over
+release 1.1's 8,847 nJ. Release 1.3 replaces release 1.1 as the 1.41 GHz
+layout for new tape-outs.
+
+17.1 Fixes and the spare mix
+----------------------------
+
+The spare mix is counted from two fixes taken from the known weaknesses of
+the block. The first drops a page-table or position access that has already
+reached the core when a configuration reset asserts, and records the drop in
+the slave. The second reads the page table again for a pass that follows a
+``PAGE`` write within one address key, instead of at the next key. Their
+cells are listed below.
+
+=====================================  ==========================================  ======================
+Change                                 Logic                                       Cells
+=====================================  ==========================================  ======================
+Fix 1, page write port of the KV       Pending page write cleared and the macro    2 INV, 2 NOR2
+writer                                 write enable gated by the registered
+                                       configuration reset
+Fix 1, position write                  Position write gated by the same reset      1 INV, 1 NOR2
+Fix 1, reset net                       Configuration reset carried from the        2 BUF
+                                       table unit to the KV writer
+Fix 1, slave                           Sticky drop flag set by the reset in the    1 ``cfg_clk`` register,
+                                       core-wait state, read through ``STATUS``    1 NAND2, 1 INV, 1 AO21,
+                                                                                   1 AO22
+Fix 2, KV writer                       Flag set by a page write and cleared by a   1 ``clk`` register,
+                                       lookup, and a lookup started by the flag    2 INV, 2 AO21
+                                       at the next pass boundary
+=====================================  ==========================================  ======================
+
+Fix 1 takes 4 inverters, 3 NOR2, 1 NAND2, 1 AO21, 1 AO22 and 2 buffers
+outside its register, and fix 2 takes 2 inverters and 2 AO21 beside its
+register. A grid group holds the larger count of each type, so that any one
+group can make either fix, with one OA21 for the dual form of a gate and a
+second register, so that a fix can also delay a control by one cycle. Every
+group ties its inputs through a tie cell of its own. The contents are listed
+below.
+
+=================================  =====  ============  ===================================
+Cell                               Count  Width (um)    Use
+=================================  =====  ============  ===================================
+``SDFHx1_ASAP7_75t_L``             2      1.350         Register, delay by one cycle
+``INVx1_ASAP7_75t_L``              4      0.162         Inverting a control
+``NAND2x1_ASAP7_75t_L``            1      0.324         Gating
+``NOR2x1_ASAP7_75t_L``             3      0.324         Gating
+``AO21x1_ASAP7_75t_L``             2      0.324         Set and hold terms
+``OA21x2_ASAP7_75t_L``             1      0.378         Dual of AO21
+``AO22x1_ASAP7_75t_L``             1      0.486         Selecting between two values
+``BUFx2_ASAP7_75t_L``              2      0.270         Buffering a net over a short distance
+``TIELOx1_ASAP7_75t_L``            1      0.162         Tie of the group's inputs
+=================================  =====  ============  ===================================
+
+A group is 6.858 um wide and one row high, 1.85 um2. Grid groups hold
+``clk`` registers only. The ``cfg_clk`` domain holds about 145 registers,
+all in the configuration slave, and fix 1 takes one of them, so each
+``cfg_clk`` spare position holds one register with its own tie cell and
+stands in the slave's region. The slave's combinational spares come from the
+grid groups, which reach every row site.
+
+Every spare register is a scan flip-flop on its domain's clock tree and on a
+scan chain, with its scan enable on ``scan_en`` and only its data input
+tied, so the chains shift through it and stay within one flop of each other.
+Combinational spares have every input tied and their outputs open. The flow
+places every spare fixed and neither resizes nor removes a combinational
+spare or a tie cell.
+
+17.2 Placement
+--------------
+
+The spare stage runs after the first global placement and ahead of scan
+stitching. It finds the rows, the macros' halos, the pin channels and the
+slave's region by query, and places each group on one row, on the site
+grid, clear of the notch, the halos and other fixed cells. The groups are
+placed in three steps.
+
+* A grid of 25.2 um over the core of both legs, below 18 um times the square
+  root of 2, so that a site between four grid groups lies within the stage's
+  aim of 18 um. A point that falls in a macro, a halo or a pin channel moves
+  to the nearest free spot within a third of the pitch, or is dropped.
+* A pin channel is the strip of 12 um in front of a macro's pin edge, as
+  long as the macro. Strips of facing or stacked macros on one centre line
+  form one channel. A channel deeper than 20 um takes groups on its centre
+  line, at most 20 um apart.
+* Where a row site is still more than 18 um from a group, a group goes on
+  the free spot nearest that site, until every site is within the aim.
+
+The slave's region is the box that holds the central 90% of the slave's
+registers along each axis. The few registers drawn out towards the AXI4-Lite
+pins stay outside it, so that the spares, and with them the ``cfg_clk``
+tree, do not spread over the empty part of the slave's bounding box. The
+``cfg_clk`` spares take a grid of the same pitch over the region, and gaps are
+filled as above.
+
+The outline is frozen, so the starting utilization of release 1.3 is a
+measured figure: its netlist, the spare cells and the macros fill 63.6% of
+the L core, against release 1.0's 63.3%. The floorplan check holds release
+1.3 to that figure within 0.5%.
+
+17.3 Metal-only changes
+-----------------------
+
+A metal-only change on release 1.3 keeps every cell, tap and fill cell in its
+place and changes wires and vias only, so its sign-off configuration keeps
+``base_layers`` with the ports, pins and outline. It may connect a spare's
+inputs and outputs, take an input off its tie net, and reroute nets on M2
+to M7. A spare register used by a fix changes only its data connection and
+keeps its clock, scan input and scan enable, so it stays testable and the
+chains keep their order. The grid leaves room for such a change: the global
+route of release 1.3 has no overflow, and at least 15% of the tracks on M2,
+M3 and M4 are free around each group.
+
+The project's spare check measures these targets on the routed design, as
+listed below.
+
+======================================  ======================================
+Target                                  Bound
+======================================  ======================================
+Spare share of the standard-cell area   0.5% to 2%
+Row site to a full ``clk`` group        At most 20 um, every site
+Slave region site to a ``cfg_clk``      At most 20 um, every site
+spare register
+Spare inputs                            None floating, ties of the own group
+Spare scan enables                      On ``scan_en``
+Free tracks around each group           At least 15% on each of M2, M3, M4
+Global-route overflow                   None
+======================================  ======================================

@@ -41,6 +41,11 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 25     trial     sign-off        +13.3    0        +7.5     1         0      10,188    ``grade_1p5ghz.rst``
 26     d9f1ed9   sign-off PASS   +13.3    0        +7.5     1         0      10,188    ``grade_1p5ghz.rst``
 27     d9f1ed9   release PASS    +13.3    0        +7.5     1         0      10,188    ``grade_1p5ghz.rst``
+28     trial     sign-off        +16.8    0        +7.3     0         0      10,048    ``spares.rst``
+29     trial     ECO stage       +13.8    0        +6.7     0         0      n/a       ``spares.rst``
+30     trial     ECO stage       +25.5    0        +7.6     0         0      n/a       ``spares.rst``
+31     trial     ECO stage       +17.3    0        +6.7     0         0      n/a       ``spares.rst``
+32     trial     sign-off PASS   +17.3    0        +6.7     0         0      10,040    ``spares.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -80,6 +85,16 @@ releases 1.0 and 1.1 and the grade, and run 27 is ``signoff run --release``
 of the three configurations on a second checkout of that commit with the
 same build. The command found no lock to compare beside the first checkout
 and left its lock check out in run 26, and ran it in run 27. From run 24 on the
-overflow column gives the tracks short after the last global route, which
-the detailed router then resolved without a violation. The release's
-layout has one such track as well.
+overflow column gives the tracks short after the global route's first
+iterations. The router's extra iteration then removed that track, so its
+final congestion report shows no overflow, in the release's layout as
+well.
+
+Runs 28 to 32 are those of release 1.3, at 709 ps, and their overflow
+column is the final congestion report's. Run 28 was the first layout with
+spare cells, and its whole sign-off failed one item. Runs 29 to 31 were
+trials of the spare stage and of the clock tree limit in a build folder of
+their own at 4 threads. Run 32 is the whole sign-off of the final settings
+in ``build/spares`` at 8 threads, on the working tree of commits
+``e752c24`` and ``f612307``, which passed and recorded release 1.3's
+figures.

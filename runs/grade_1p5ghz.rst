@@ -209,5 +209,7 @@ and 30 for the grade::
 The slack, power and IR drop of paths through the macros rest on their
 typical-only views and are estimates, as for the releases. The grade's
 hold at FF (+4.5 ps) is 1.8 ps under release 1.1's, on a port path that the
-flow's own timer read at +7.5 ps. The stall network stays at its limit of 48
+flow's ECO stage read at +10.0 ps. The +7.5 ps of the ECO stage's report is
+its worst hold overall, a scan path. The record of release 1.3
+(``runs/spares.rst``, section 5) gives the cause. The stall network stays at its limit of 48
 sinks.
