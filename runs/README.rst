@@ -46,6 +46,7 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 30     trial     ECO stage       +25.5    0        +7.6     0         0      n/a       ``spares.rst``
 31     trial     ECO stage       +17.3    0        +6.7     0         0      n/a       ``spares.rst``
 32     trial     sign-off PASS   +17.3    0        +6.7     0         0      10,040    ``spares.rst``
+33     310ab4b   sign-off PASS   +17.3    0        +6.7     0         0      10,040    ``spares.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -97,4 +98,8 @@ trials of the spare stage and of the clock tree limit in a build folder of
 their own at 4 threads. Run 32 is the whole sign-off of the final settings
 in ``build/spares`` at 8 threads, on the working tree of commits
 ``e752c24`` and ``f612307``, which passed and recorded release 1.3's
-figures.
+figures. Run 33 is a ``make signoff SIGNOFF_OPTS=--record`` from a clean
+checkout of commit ``310ab4b`` with the lock beside it, which rebuilt and
+signed off releases 1.0 to 1.3 in 141 minutes at 8 threads. Its final DEFs
+equal those of runs 26 and 32 byte for byte, and ``runs/signoff.csv`` came
+out unchanged.

@@ -98,7 +98,20 @@ checks passed, and its figures were recorded::
       setup_slack_ns=0.022975 hold_slack_ns=0.006717 ...
     SIGNOFF PASS poteau_qkv_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The project's own checks passed on the same layout: floorplan and scan
+Run 33 is ``make signoff SIGNOFF_OPTS=--record`` from a clean checkout of
+commit ``310ab4b`` with the lock beside it. It rebuilt releases 1.0 to 1.3
+and signed each off, the lock check passing in each::
+
+    SIGNOFF PASS poteau_qkv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS poteau_qkv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS poteau_qkv_1p5ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS poteau_qkv_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The final DEFs of releases 1.0, 1.1 and 1.2 were byte for byte those of
+run 26 and release 1.3's that of run 32, and the recorded figures came out
+unchanged.
+
+The project's own checks passed on the same layout in runs 32 and 33: floorplan and scan
 (start utilization 63.62%, chains of 1,618 and 1,619 flops), fanout (26, 17
 and 48 sinks), SLVT share, spare check, clock trees, scan shift through
 all eight chains, the four-state reset test, the hand-off views in a parent
@@ -250,6 +263,6 @@ registers beside the AXI4-Lite pins arrive first and the register clock
 gate's branch last. Routing added 1.6 ps to what the tree stage built.
 The stall network stays at its limit of 48 sinks. No metal-only change has
 been made on the layout, so the room around the groups is measured by
-free tracks and not by a routed fix. Run 33, the release's
-``make signoff SIGNOFF_OPTS=--record`` from a clean checkout, and the
-release run of the four configurations are listed in the run table.
+free tracks and not by a routed fix. ``signoff run --release`` has not yet
+been run on all four configurations of commit ``310ab4b``, so release 1.3
+is not marked; the run table lists the release runs that were made.
