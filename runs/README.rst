@@ -47,6 +47,8 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 31     trial     ECO stage       +17.3    0        +6.7     0         0      n/a       ``spares.rst``
 32     trial     sign-off PASS   +17.3    0        +6.7     0         0      10,040    ``spares.rst``
 33     310ab4b   sign-off PASS   +17.3    0        +6.7     0         0      10,040    ``spares.rst``
+34     310ab4b   release PASS    +17.3    0        +6.7     0         0      10,040    ``spares.rst``
+35     310ab4b   release PASS    +17.3    0        +6.7     0         0      10,040    ``spares.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -103,3 +105,13 @@ checkout of commit ``310ab4b`` with the lock beside it, which rebuilt and
 signed off releases 1.0 to 1.3 in 141 minutes at 8 threads. Its final DEFs
 equal those of runs 26 and 32 byte for byte, and ``runs/signoff.csv`` came
 out unchanged.
+
+Run 34 applied the release bars to release 1.3's configuration on run 33's
+checkout and build, and gave SIGNOFF PASS with 30 checks passed. The machine
+was replaced before the next release run, that of release 1.0, gave a
+verdict. Run 35 rebuilt the four layouts on the new machine from the same
+checkout with ``make final views eco1 grade-views spares-views THREADS=8``
+in 7 minutes, with final DEFs byte for byte those of run 33, and applied the
+release bars to the four configurations one after the other at 12 cores.
+Each gave SIGNOFF PASS with nothing open, the lock check passing in each.
+Release 1.3 is commit ``310ab4b``.

@@ -111,6 +111,20 @@ The final DEFs of releases 1.0, 1.1 and 1.2 were byte for byte those of
 run 26 and release 1.3's that of run 32, and the recorded figures came out
 unchanged.
 
+Run 34 applied the release bars to release 1.3's configuration on run 33's
+checkout and build, and gave SIGNOFF PASS with 30 checks passed; the
+machine was replaced before the next release run gave a verdict. Run 35
+rebuilt the four layouts from the same checkout on the new machine, with
+final DEFs byte for byte those of run 33, and applied the release bars to
+each configuration in turn, the lock and record checks passing in each::
+
+    SIGNOFF PASS poteau_qkv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS poteau_qkv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS poteau_qkv_1p5ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS poteau_qkv_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3 is commit ``310ab4b``.
+
 The project's own checks passed on the same layout in runs 32 and 33: floorplan and scan
 (start utilization 63.62%, chains of 1,618 and 1,619 flops), fanout (26, 17
 and 48 sinks), SLVT share, spare check, clock trees, scan shift through
