@@ -80,9 +80,10 @@ Offset    Name            Access  Reset        Fields
 ========  ==============  ======  ===========  ===============================================
 0x000     ``ID``          RO      see fields   7:0 ``LANES``, 11:8 header beats ``H``
 0x004     ``CONTROL``     RW      0            0 ``RUN``
-0x008     ``STATUS``      RW1C    0            0 ``FRAME_ERR``, 1 ``AXI_ERR``, 4 ``KEY_ERR``,
-                                               6 ``SAT`` (W1C), 2 ``STATE_VALID``,
-                                               3 ``CORE_RESET``, 5 ``UNFRAMED`` (RO)
+0x008     ``STATUS``      RW1C    0x80         0 ``FRAME_ERR``, 1 ``AXI_ERR``, 4 ``KEY_ERR``,
+                                               6 ``SAT``, 7 ``CFG_DROP`` (W1C),
+                                               2 ``STATE_VALID``, 3 ``CORE_RESET``,
+                                               5 ``UNFRAMED`` (RO)
 0x00C     ``IRQ_ENABLE``  RW      0            0 ``FRAME_ERR``, 1 ``AXI_ERR``, 4 ``KEY_ERR``,
                                                6 ``SAT``
 0x010     ``POSITION``    RW      0            15:0 position (core access). A write seeds the
@@ -102,9 +103,12 @@ A core access crosses into ``clk`` by a toggle handshake and waits for a
 cycle in which the datapath does not use the macro. Its response follows
 completion. The ``STATUS`` bits and their events are described in section 8.
 Bit 6 of ``STATUS`` and of ``IRQ_ENABLE`` exists from release 1.1 on, and
-reads 0 in release 1.0.
+reads 0 in release 1.0. Bit 7 of ``STATUS`` exists from release 1.4 on, and
+reads 0 in earlier releases. It reads 1 after power-on and is kept by either
+reset alone (section 8.6).
 ``irq`` is high while a W1C bit of ``STATUS`` is set together with the
-``IRQ_ENABLE`` bit of the same position.
+``IRQ_ENABLE`` bit of the same position. Bit 7 of ``IRQ_ENABLE`` is unused and
+reads 0, so ``CFG_DROP`` raises no interrupt.
 
 3 Fixed counts
 ==============
@@ -307,6 +311,9 @@ address or resource. Edges are counted from a pass boundary as in section 3.
    * - Status event and a W1C write of that bit in one ``cfg_clk`` cycle
      - ``STATUS``
      - The event wins, and the bit stays set.
+   * - Set of ``CFG_DROP`` and a W1C write of bit 7 in one ``cfg_clk`` cycle
+     - ``STATUS``
+     - The set wins, and the bit stays set (section 8.6).
    * - Configuration access to a core resource and a core reset
      - Core
      - The access completes with SLVERR (section 7).
@@ -430,9 +437,13 @@ below.
      - The next layer copies ``KV_ATTR`` at its first column, at its reset
        value unless rewritten.
 
-A table, page or position access that had reached the core when the
-configuration reset asserted is applied whole or not at all, and software
-repeats it. A status event in flight is lost with the W1C bits.
+An access in flight when the configuration reset asserts gets no response.
+A ``POSITION``, state-table, step-table or ``PAGE`` write is applied only when
+the core makes it before the core sees the reset, and ``STATUS.CFG_DROP``
+records every such write that the slave had taken but not answered, so that
+software repeats it. Section 8.6 gives the outcome at each edge of an access.
+``CFG_DROP`` is kept through the reset. A status event in flight is lost with
+the other W1C bits.
 ``UNFRAMED`` belongs to the core and is kept, so after a configuration reset
 it still shows that the core needs a core reset.
 
@@ -452,12 +463,12 @@ completes with OKAY. A local register access is unaffected by a core reset.
 8.1 Status bits
 ---------------
 
-The block reports three kinds of error and the saturation of a delivered
-byte in sticky W1C bits of ``STATUS``, and keeps a level for a framing fault
-in the core. A legal stream whose write responses are OKAY sets none of
-``FRAME_ERR``, ``AXI_ERR``, ``KEY_ERR`` and ``UNFRAMED``, but it can set
-``SAT``. The bits and the ``clk`` edge T of each
-event are listed below. Edges are counted from the boundary of the pass
+The block reports three kinds of error, the saturation of a delivered byte
+and a write left unanswered by a configuration reset in sticky W1C bits of
+``STATUS``, and keeps a level for a framing fault in the core. A legal stream
+whose write responses are OKAY sets none of ``FRAME_ERR``, ``AXI_ERR``,
+``KEY_ERR`` and ``UNFRAMED``, but it can set ``SAT``. The bits and the ``clk``
+edge T of each event are listed below. Edges are counted from the boundary of the pass
 named, as in section 3.
 
 =====  ==============  ============================================  ======================================
@@ -478,6 +489,10 @@ Bit    Name            Set by                                        Edge T
 6      ``SAT``         A delivered word with a saturated byte        Edge ``30 + 16g`` (word A) or
                        (section 8.5)                                 ``31 + 16g`` (word B) of the word's
                                                                      pass, ``g`` being its lane group
+7      ``CFG_DROP``    A configuration reset that meets a taken,     Edge E+2, E being the first ``cfg_clk``
+                       unanswered write to a core resource, or a     edge that samples ``cfg_rst_n`` low
+                       core reset (section 8.6). Kept by both
+                       resets.
 =====  ==============  ============================================  ======================================
 
 Each event source in the ``clk`` domain changes a toggle at edge T. The
@@ -631,6 +646,12 @@ The outcome of each error is summarized below. When ``FRAME_ERR`` or
      - Every output, because a saturated byte is the specified result
      - Nothing
      - None. Software checks the layer's scales.
+   * - ``CFG_DROP``
+     - Every output. Whether the unanswered write was applied is given by
+       its edge (section 8.6).
+     - Nothing
+     - Repeat the last unanswered write, write 1 to bit 7, and write
+       ``CONTROL``, ``KV_ATTR`` and ``IRQ_ENABLE`` again.
 
 8.5 Saturation status
 ---------------------
@@ -686,3 +707,134 @@ a ``cfg_clk`` edge. The drain writes no word later in the reset. A configuration
 at or before edge R' does not set ``SAT``, and one written after R' sets it as
 usual. After a framing fault, the words of any pass can set ``SAT`` until the
 core reset, and the ``FRAME_ERR`` row of section 8.4 applies.
+
+8.6 Dropped-write status
+------------------------
+
+``CFG_DROP`` (release 1.4) tells software that a configuration reset met a
+write to a core resource (``POSITION``, the state and step tables or
+``PAGE``) that the slave had taken but not answered. The slave is reset with
+its registers, so such a write gets no response, and the bit is the only
+record of it. Software repeats its last unanswered write when it finds
+``CFG_DROP`` set, then writes 1 to bit 7. A repeated write is harmless,
+because a ``PAGE``, table or ``POSITION`` write leaves the same state whether
+it is applied once or twice.
+
+Edges in this section are ``clk`` edges, and the ``cfg_clk`` edges are the
+even ones. Edge 0 is the ``cfg_clk`` edge that takes the access, at which
+``s_axil_awvalid`` and ``s_axil_wvalid`` (or ``s_axil_arvalid``) and their
+readies are high (section 4.6). Edge E is the first ``cfg_clk`` edge that
+samples ``cfg_rst_n`` low. The slave's handshake outputs are low from edge E,
+the core sees the registered configuration reset at edge E+1, and the slave's
+state machine sees it at edge E+2. The rules are listed below.
+
+* The core applies no ``PAGE``, ``POSITION``, state-table or step-table write
+  from edge E+1 on, and a write that it made at or before edge E is kept. The
+  access still completes inside the core, so the first access after the reset
+  is served normally.
+* ``CFG_DROP`` is set at edge E+2 when a write to a core resource was taken at
+  or before edge E and the slave still waits for it at edge E+2, in its decode
+  or core-wait state. A read never sets it, nor does a write to a local
+  register.
+* A write whose acknowledge reaches the slave at edge E, two edges before its
+  response, was applied by the core. It gets no response, and ``CFG_DROP``
+  stays clear. An unanswered write with ``CFG_DROP`` clear was therefore
+  applied and need not be repeated.
+* ``CFG_DROP`` is also set at edge E+2 when the registered core reset is high,
+  whether or not an access is in flight, because a write in flight during both
+  resets gets neither its SLVERR nor its response. Power-on asserts both
+  resets, so the bit reads 1 after power-on, and software clears it while it
+  initializes the block.
+* Neither reset clears ``CFG_DROP``. Writing 1 to bit 7 of ``STATUS`` clears
+  it, and writing 0 leaves it. A set and a clear in one ``cfg_clk`` cycle leave
+  it set. A clear taken at edge E of a configuration reset alone takes effect,
+  although it is not answered.
+* ``CFG_DROP`` raises no interrupt, and bit 7 of ``IRQ_ENABLE`` is unused.
+  Software reads ``STATUS`` after every configuration reset in any case,
+  because it must write ``CONTROL``, ``KV_ATTR`` and ``IRQ_ENABLE`` again.
+
+The outcome at each edge E over the life of one access is given below, for an
+access whose macro is free and a master that holds ``s_axil_bready`` and
+``s_axil_rready`` high. The edges were measured on the RTL. A cell gives
+whether the write is applied, and the value that ``CFG_DROP`` reads after the
+reset when it was clear before. The response is transferred only when E is at
+or after the response edge of its column. An access that waits for its macro
+(section 6) is written by the core later by its wait, and the rules above
+hold with its own edges. A state write that meets a drain's state read at
+edge 4, for example, is written by the core at edge 5 and answered at edge 10,
+so a reset first seen at edge 4 leaves it unapplied. After both resets, ``POSITION`` reads 0, because the
+core reset clears it (section 7.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Edge E
+     - ``PAGE`` write
+     - ``POSITION`` write
+     - State or step table write
+     - ``PAGE`` read
+   * - Core write at edge
+     - 6
+     - 5
+     - 4
+     - None
+   * - Response at edge
+     - 12
+     - 10
+     - 8
+     - 12
+   * - -2
+     - Not taken, 0
+     - Not taken, 0
+     - Not taken, 0
+     - Not taken, 0
+   * - 0, 2
+     - No, 1
+     - No, 1
+     - No, 1
+     - 0
+   * - 4
+     - No, 1
+     - No, 1
+     - Yes, 1
+     - 0
+   * - 6
+     - Yes, 1
+     - Yes, 1
+     - Yes, 0 (no response)
+     - 0
+   * - 8
+     - Yes, 1
+     - Yes, 0 (no response)
+     - Yes (answered), 0
+     - 0
+   * - 10
+     - Yes, 0 (no response)
+     - Yes (answered), 0
+     - Yes (answered), 0
+     - 0
+   * - 12 and later
+     - Yes (answered), 0
+     - Yes (answered), 0
+     - Yes (answered), 0
+     - Answered, 0
+   * - Both resets at E from -2 to 12
+     - As above, 1
+     - As above, then cleared, 1
+     - As above, 1
+     - As above, 1
+   * - Access presented in the first ``cfg_clk`` cycle after R'
+     - Yes, kept
+     - Yes, kept
+     - Yes, kept
+     - Answered, kept
+
+At edge -2 the readies stay low, so the access is not taken during the reset.
+A master that keeps its valids high has it taken at edge R'+4, which is
+``cfg_clk`` edge R'+2 of section 7.3, and it then completes normally. An access presented in the first ``cfg_clk``
+cycle after R' is taken at edge R'+4 and completes normally. It leaves
+``CFG_DROP`` as it was, unless it is a write of 1 to bit 7 of ``STATUS``. A
+write that the core applied before its acknowledge reached the slave is
+flagged too, which is why software repeats every write that ``CFG_DROP``
+marks instead of reading it back first.

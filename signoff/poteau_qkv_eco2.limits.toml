@@ -1,0 +1,140 @@
+# Poteau-QKV release 1.4 sign-off limits, from the specification
+# Release 1.4 is release 1.3 with ECO 2, the dropped-write status, made in
+# the metal layers alone on release 1.3's final layout.
+kind = "block"
+kit = "asap7"
+# Ceiling for synthesis, twice the estimate of about 80,000 cells; the
+# command bars synthesized cells above 1.5 times this figure.
+cells = 160000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw = { fakeram7_64x256 = 1.5, fakeram_256x64 = 1.5, fakeram7_128x64 = 0.5, fakeram7_64x21 = 0.5, fakeram7_256x32 = 0.5 }
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 1.418
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# Port budgets, functional mode
+[[timing.port]]
+name = "wgt_*"
+modes = ["func"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "act_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "qry_*"
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 0.709]
+output_ns = [0.0, 0.709]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.709]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Port budgets, scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Throughput: one layer, scaled to 64 lanes
+[[goal]]
+figure = "layer_cycles_at_64_lanes"
+value = "bench_layer_cycles * bench_lanes / 64"
+max = 100000
+
+# Outline of release 1.0, kept so that the block drops into the same place
+[[goal]]
+figure = "die_area_um2"
+max = 32750
+
+# Energy of the workload run at most 2% above that of release 1.1
+# (8,847 nJ), so that the spare cells and the new layout cost little
+[[goal]]
+figure = "workload_energy_nj"
+max = 9024
+
+# A metal-only change: no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Release 1.3's cells, fill, outline and pins stay as they are
+[frozen]
+start = "$build/spares/final/poteau_qkv.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
