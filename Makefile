@@ -419,12 +419,14 @@ picture-routed: $(ROUTED_DB)
 
 # Count, reach, area share, tie and scan connections and free tracks of the
 # spare groups on the routed design, and the global route's overflow
-SPARE_REPORT  := $(BUILD)/eco/spare_check.rpt
-ROUTE_LOG     := $(BUILD)/route/route.log
+SPARE_REPORT  ?= $(BUILD)/eco/spare_check.rpt
+ROUTE_LOG     ?= $(BUILD)/route/route.log
 
 # $(call spare_check,DEF,REPORT)
+SPARE_CHECK_OPTS ?=
 spare_check   = python3 checks/spare_check.py --def $(1) --lef $(LAYOUT_LEFS) \
-                    --settings flow/settings.tcl $(LAYOUT_SETTINGS) --route-log $(ROUTE_LOG) --report $(2)
+                    --settings flow/settings.tcl $(LAYOUT_SETTINGS) --route-log $(ROUTE_LOG) --report $(2) \
+                    $(SPARE_CHECK_OPTS)
 
 spare-check: $(ROUTED_DB)
 	$(call spare_check,$(ROUTED_DEF),$(SPARE_REPORT))
@@ -462,7 +464,7 @@ SIGNOFF_OPTS ?=
 # measure: floorplan and scan targets, fanout and threshold share on the
 # placed and routed design, scan shift and four-state reset simulations, the
 # hand-off views in a parent, and the hold buffer count by path class.
-signoff: final views eco1 grade-views spares-views
+signoff: final views eco1 grade-views spares-views eco2
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory check-placed check-routed clock-tree scan-sim reset-x-sim handoff \
@@ -473,6 +475,8 @@ signoff: final views eco1 grade-views spares-views
 	$(MAKE) --no-print-directory grade-checks grade-classes || status=1; \
 	signoff run $(SPARES_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory spares-checks || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
+	$(MAKE) --no-print-directory eco2-checks eco2-equivalence || status=1; \
 	exit $$status
 
 # Insertion delay and skew of each tree, over every register and SRAM clock
@@ -868,3 +872,160 @@ spares-picture: spares-route
 
 .PHONY: spares-synth spares-place spares-route spares-final spares-views spares-layout-checks \
         spares-checks spares-check-fails spares-port-hold spares-equivalence spares-picture
+
+# ==============================================================================
+# ECO 2 and release 1.4: the dropped-write status, in metal alone
+# ==============================================================================
+
+# Releases 1.0 to 1.3 stay as they are. ECO 2 patches a copy of ECO 1's
+# patched copy, and its metal-only stage changes the wiring of release 1.3's
+# final database onto its spare cells. Everything of ECO 2 is built below
+# $(ECO2_BUILD).
+ECO2_NAME     := eco2
+ECO2_BUILD    := $(BUILD)/$(ECO2_NAME)
+ECO2_SRC      := $(ECO2_BUILD)/src
+ECO2_PATCHES  := $(wildcard eco/cfg_drop_rtl.patch eco/cfg_drop_bench.patch)
+ECO2_RTL      := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+ECO2_DESIGN   := $(ECO2_BUILD)/design.json
+ECO2_CONFIG   := signoff/$(DESIGN_TOP)_$(ECO2_NAME).toml
+
+$(eval $(call stamp_rule,eco2_src,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO2_PATCHES) eco/design_json.py,patch -p1))
+
+$(ECO2_DESIGN): $(STAMPS)/eco2_src
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO_COPIED) $(ECO2_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO2_PATCHES); do \
+	    patch -d $(ECO2_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch_file; \
+	done
+	python3 eco/design_json.py --source $(ECO2_SRC)/design.json --folder $(ECO2_SRC) --output $@
+
+eco2-src: $(ECO2_DESIGN)
+
+# The start is release 1.3's final layout, whose settings every later stage
+# of the ECO reads too.
+ECO2_START    := $(SPARES_BUILD)/final/$(DESIGN_TOP)
+ECO2_SYNTH    := $(ECO2_BUILD)/synth/$(DESIGN_TOP).v
+ECO2_PATCH_TCL := $(ECO2_BUILD)/patch.tcl
+ECO2_DIR      := $(ECO2_BUILD)/patch
+ECO2_DB       := $(ECO2_DIR)/$(DESIGN_TOP).odb
+ECO2_CHANGED  := $(ECO2_DIR)/changed_nets.txt
+ECO2_LIBS     := $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
+                     $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*))
+
+ECO2_MAKE      = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) RTL_FILES="$(ECO2_RTL)" \
+                 CLOCK_PERIOD=709 LAYOUT_SETTINGS=$(SPARES_SETTINGS) $(SPARES_SYNTH) MACROS_OF=$(FINAL_DEF) \
+                 FINAL_INPUT=$(ECO2_DB) ROUTED_DB=$(ECO2_DB) ROUTED_DEF=$(ECO2_DIR)/$(DESIGN_TOP).def \
+                 FLOORPLAN_RPT=$(SPARES_BUILD)/floorplan/floorplan.rpt \
+                 SCAN_REPORT=$(SPARES_BUILD)/place/scan_chains.rpt \
+                 RESET_BENCH=$(ECO2_SRC)/tests/reset/reset_x_tb.sv \
+                 SPARE_REPORT=$(ECO2_DIR)/spare_check.rpt ROUTE_LOG=$(ECO2_DIR)/route.log \
+                 SPARE_CHECK_OPTS=--after-change \
+                 MODEL_SOURCES="$$(ls $(ECO2_SRC)/model/poteau_model/*.py | tr '\n' ' ')" \
+                 POWER_TABLE=$(BUILD)/signoff/$(DESIGN_TOP)_$(ECO2_NAME)/power/instances.tsv
+
+# The patched copy synthesized alone, as the equivalence reference
+$(ECO2_SYNTH): $(ECO2_DESIGN) FORCE
+	@$(ECO2_MAKE) synth
+
+eco2-synth: $(ECO2_SYNTH)
+
+# Connection changes onto the spare cells, from release 1.3's netlist
+$(eval $(call stamp_rule,eco2_patch,$(ECO2_START).v $(ECO2_START).def eco/spare_patch.py eco/net_functions.py \
+    eco/cone_patch.py checks/def_reader.py,$(ECO2_LIBS) $(CELL_LEFS) $(MACRO_LEFS)))
+
+$(ECO2_PATCH_TCL): $(STAMPS)/eco2_patch
+	@mkdir -p $(@D)
+	python3 eco/spare_patch.py --netlist $(ECO2_START).v --def $(ECO2_START).def \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(ECO2_LIBS) --tcl $@ --report $(ECO2_BUILD)/patch.rpt
+
+# The changes on a copy of the final database, the changed nets routed in a
+# scratch session with every other net held, their wiring spliced back, and
+# the DEF comparison and the timing of both modes as the stage's gate
+eco2_run = ECO_PHASE=$(1) STAGE_DIR=$(ECO2_DIR) $(2) $(PNR) $(PNR_OPTS) -log $(ECO2_DIR)/$(1).log eco/metal_eco.tcl \
+               > /dev/null || { tail -20 $(ECO2_DIR)/$(1).log; exit 1; }
+
+$(eval $(call stamp_rule,eco2_layout,$(ECO2_START).odb $(ECO2_START).def $(ECO2_PATCH_TCL) eco/metal_eco.tcl \
+    eco/def_splice.py eco/extract_rcx.tcl checks/def_compare.py $(FLOW_SHARED) $(SPARES_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT), \
+    $(PNR) $(PNR_OPTS) $(shell $(PNR) --version)))
+
+$(ECO2_DB): $(STAMPS)/eco2_layout
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "eco2 layout: $(@D)"
+	@$(call eco2_run,patch,INPUT=$(ECO2_START).odb ECO_PATCH=$(ECO2_PATCH_TCL) LAYOUT_SETTINGS=$(SPARES_SETTINGS))
+	@$(call eco2_run,route,INPUT=$(@D)/patched.def LAYOUT_SETTINGS=$(SPARES_SETTINGS))
+	python3 eco/def_splice.py --patched $(@D)/patched.def --routed $(@D)/routed.def \
+	    --nets $(ECO2_CHANGED) --output $(@D)/spliced.def
+	@$(call eco2_run,database,INPUT=$(@D)/spliced.def OUTPUT=$@ LAYOUT_SETTINGS=$(SPARES_SETTINGS))
+	python3 checks/def_compare.py --start $(ECO2_START).def --final $(@D)/$(DESIGN_TOP).def \
+	    --changed $(ECO2_CHANGED) --report $(@D)/def_compare.rpt
+	EXTRACT_DEF=$(@D)/$(DESIGN_TOP).def EXTRACT_SPEF=$(@D)/$(DESIGN_TOP).spef \
+	    openroad -no_init -exit eco/extract_rcx.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	@for mode in func shift; do \
+	    $(call eco2_run,timing,ECO_MODE=$$mode ECO_CHANGED=$(ECO2_CHANGED) SDC_FUNC=constraints/$$mode.sdc \
+	        ECO_SPEF=$(@D)/$(DESIGN_TOP).spef \
+	        INPUT=$@ LAYOUT_SETTINGS=$(SPARES_SETTINGS)); \
+	    head -3 $(@D)/timing.$$mode.rpt; \
+	done
+	@$(call eco2_run,gate,INPUT=$@ LAYOUT_SETTINGS=$(SPARES_SETTINGS))
+	@cat $(@D)/gate.rpt
+
+# Through routing and the gate, as CI runs it
+eco2-route: $(ECO2_DB)
+
+eco2: $(ECO2_DB)
+	@$(ECO2_MAKE) final views
+
+eco2-layout-checks: eco2-route
+	@$(ECO2_MAKE) check-routed spare-check
+
+# The DEF comparison must fail with one changed net left off its list.
+eco2-compare-fails: eco2-route
+	@mkdir -p $(ECO2_BUILD)/faults
+	tail -n +2 $(ECO2_CHANGED) > $(ECO2_BUILD)/faults/changed_short.txt
+	@$(call expect_failure,$(ECO2_BUILD)/faults/def_compare.log,FAIL net .* is not on the change list, \
+	    python3 checks/def_compare.py --start $(ECO2_START).def --final $(ECO2_DIR)/$(DESIGN_TOP).def \
+	        --changed $(ECO2_BUILD)/faults/changed_short.txt --report $(ECO2_BUILD)/faults/def_compare.rpt)
+
+eco2-checks: eco2
+	@$(ECO2_MAKE) check-routed spare-check clock-tree scan-sim reset-x-sim handoff hold-buffers
+
+# The equivalence step finds no relation between the registers of the ECO's
+# netlist and the patched RTL, with release 1.3's synthesis hints, the
+# patched copy's or none. The proof therefore takes two legs: the patched
+# RTL against its own synthesis, and that netlist against the ECO's routed
+# netlist in a sequential proof of the open tools, from a common all-zero
+# start, with both clocks free.
+ECO2_MITER    := $(ECO2_BUILD)/miter
+PROOF_WALL    := 2400
+
+# $(call netlist_proof,GOLD,GATE,FOLDER)
+netlist_proof = python3 eco/netlist_miter.py --gold $(1) --gate $(2) --lef $(MACRO_LEFS) \
+                    --liberty $(ECO2_LIBS) --folder $(3) \
+                && cd $(3) && yosys -q -l miter.log miter.ys > /dev/null \
+                && timeout $(PROOF_WALL) yosys-abc -c "read_aiger miter.aig; dprove -v" > proof.log 2>&1; \
+                tail -3 $(3)/proof.log; grep -q "^Networks are equivalent" $(3)/proof.log
+
+eco2-equivalence: $(ECO2_DB) $(ECO2_SYNTH)
+	@$(ECO2_MAKE) equivalence NETLIST=$(ECO2_SYNTH)
+	@echo "eco2-equivalence: $(ECO2_MITER)/proof.log"
+	@$(call netlist_proof,$(ECO2_SYNTH),$(ECO2_DIR)/$(DESIGN_TOP).v,$(ECO2_MITER))
+
+# The second leg must fail on release 1.3's netlist, which lacks the change.
+eco2-equivalence-fails: $(ECO2_SYNTH)
+	@mkdir -p $(ECO2_BUILD)/faults
+	@$(call expect_failure,$(ECO2_BUILD)/faults/miter.log,NOT EQUIVALENT, \
+	    $(call netlist_proof,$(ECO2_SYNTH),$(ECO2_START).v,$(ECO2_BUILD)/faults/miter))
+
+.PHONY: eco2-src eco2-synth eco2-route eco2 eco2-layout-checks eco2-compare-fails eco2-checks eco2-equivalence eco2-equivalence-fails
+
+# Routed layout with the used spares and the changed nets' new wiring marked
+eco2-picture: $(ECO2_DB)
+	awk '/^  spare_/ && $$2 ~ /_ASAP7_/ { print "inserted", $$1 }' $(ECO2_BUILD)/patch.rpt > $(ECO2_DIR)/picture.lst
+	sed -e 's/^/wire /' $(ECO2_CHANGED) | grep -v '_low$$' >> $(ECO2_DIR)/picture.lst
+	PICTURE_DEF=$(ECO2_DIR)/$(DESIGN_TOP).def PICTURE_CHANGES=$(ECO2_DIR)/picture.lst \
+	    PICTURE_MACRO_LEFS="$(MACRO_LEFS)" PICTURE_PNG=$(ECO2_DIR)/$(DESIGN_TOP).png \
+	    $(KLAYOUT) -b -r eco/picture.py
+
+.PHONY: eco2-picture

@@ -155,6 +155,11 @@ step eco-function        signoff run signoff/poteau_qkv_eco1.toml --only lock,de
                              --out build/signoff/ci-eco-function -j "$threads"
 step grade-source        make grade-src
 
+# Patched copy of ECO 2 on top of ECO 1's, and its function
+step eco2-source         make eco2-src
+step eco2-function       signoff run signoff/poteau_qkv_eco2.toml --only lock,design,bench \
+                             --out build/signoff/ci-eco2-function -j "$threads"
+
 # The release's layouts and the new layouts side by side, each at the
 # signed-off thread count, so that each builds the signed-off layout
 rm -f "$log_dir"/branch-*.count
@@ -168,6 +173,17 @@ join_branch new
 step grade-checks        make grade-layout-checks
 step spares-checks       make spares-layout-checks
 step spares-check-fails  make spares-check-fails
+
+# ECO 2: the metal-only change on release 1.3's final layout, through
+# routing, with its DEF comparison, timing gate and spare check, and the
+# equivalence of its routed netlist with the patched RTL
+step eco2-layout         make eco2-route THREADS="$threads"
+step eco2-layout-gate    python3 checks/flow_gate.py build/eco2/patch/gate.rpt --config poteau_qkv_eco2 \
+                             --require "${gate_figures[@]}"
+step eco2-compare-fails  make eco2-compare-fails
+step eco2-checks         make eco2-layout-checks
+step eco2-equivalence    make eco2-equivalence THREADS="$threads"
+step eco2-proof-fails    make eco2-equivalence-fails
 
 echo
 if ((failed > 0)); then

@@ -145,11 +145,26 @@ def collect_groups(design, library, netlist, report):
     for group in groups.values():
         if group.box is not None:
             group.centre = ((group.box[0] + group.box[2]) / 2, (group.box[1] + group.box[3]) / 2)
+        low = group.name + "_low"
         for name, component in group.cells.items():
             component["register"] = "CLK" in library.pin_directions[component["master"]]
             component["clock"] = None
             if component["register"]:
                 component["clock"] = netlist.clock_root(netlist.pin_net.get((name, "CLK")))
+
+            # A spare is used once a metal change takes an input off the tie
+            # or gives a gate's output a load. A register's output always
+            # feeds the scan chain.
+            component["used"] = False
+            for pin, direction in library.pin_directions[component["master"]].items():
+                net = netlist.pin_net.get((name, pin))
+                if direction == "INPUT" and not (component["register"] and pin in REGISTER_PINS) \
+                        and not name.endswith("_tie") and net is not None and net != low:
+                    component["used"] = True
+                if direction == "OUTPUT" and not name.endswith("_tie") and not component["register"] \
+                        and net is not None:
+                    if netlist.loads.get(net):
+                        component["used"] = True
     return groups
 
 
@@ -157,6 +172,7 @@ def check_counts(groups, settings, units, report):
     mixes = {"clk": Counter(settings["spare_clk_group"] + [settings["spare_tie_cell"]]),
              "cfg": Counter(settings["spare_slave_group"] + [settings["spare_tie_cell"]])}
     by_master = defaultdict(Counter)
+    used_by_master = defaultdict(Counter)
     by_clock = Counter()
     for group in sorted(groups.values(), key=lambda group: group.name):
         port = CLOCK_PORTS[group.kind]
@@ -172,17 +188,26 @@ def check_counts(groups, settings, units, report):
             report.check(component["clock"] == port, "spare register %s of %s is clocked from %s, not %s"
                          % (name, group.name, component["clock"], port))
 
-        # A full group holds its mix, with its registers on its own clock.
-        masters = Counter(component["master"] for component in group.cells.values())
+        # A full group holds its mix of unused cells, with its registers on
+        # its own clock.
+        masters = Counter(component["master"] for component in group.cells.values() if not component["used"])
         group.lacking = mixes[group.kind] - masters
         group.full = (group.centre is not None and not group.lacking
                       and all(component["clock"] == port for component in group.cells.values()
                               if component["register"]))
+        for component in group.cells.values():
+            if component["used"]:
+                used_by_master[group.kind][component["master"]] += 1
 
-    report.add("Cells by group kind and master")
+    report.add("Cells by group kind and master: placed, used by metal changes, left")
     for kind in ("clk", "cfg"):
         for master, count in sorted(by_master[kind].items()):
-            report.add("  spare_%-4s %-24s %5d" % (kind, master, count))
+            used = used_by_master[kind][master]
+            report.add("  spare_%-4s %-24s %5d %5d %5d" % (kind, master, count, used, count - used))
+    used_total = sum(sum(counter.values()) for counter in used_by_master.values())
+    report.add("used: %d spare cells used by metal changes%s" % (used_total, "".join(
+        ", %s %d" % (master.split("_")[0], count)
+        for kind in ("clk", "cfg") for master, count in sorted(used_by_master[kind].items()))), summary=True)
     report.add("Registers by clock")
     for (master, clock), count in sorted(by_clock.items(), key=lambda item: str(item[0])):
         report.add("  %-24s %-8s %5d" % (master, clock, count))
@@ -435,9 +460,14 @@ def check_reach(design, library, settings, groups, report):
         if region in worst:
             distance, (x, y), _ = worst[region]
             report.add("reach: %-38s %7.3f um" % (region, distance / units), summary=True)
+            if settings.get("after_change"):
+                continue
             report.check(distance <= REACH * units, "reach %.3f um in the %s, from the site at (%.3f, %.3f) to "
                          "the nearest full clk group, bound %.1f um"
                          % (distance / units, region, x / units, y / units, REACH))
+    if settings.get("after_change"):
+        report.add("reach: reported over the groups still full after a metal change; the bound of %.1f um "
+                   "is the grid's and is not judged here" % REACH, summary=True)
     report.add("Sites: %d on %d row segments, to %d full groups, in %.2f s"
                % (sum(count for _, _, _, count in rows), len(rows), len(centres), elapsed))
 
@@ -542,6 +572,8 @@ def check_connections(library, netlist, settings, groups, report):
                     continue
                 if component["register"] and pin in REGISTER_PINS:
                     continue
+                if component["used"]:
+                    continue
                 if not report.check(net == low, "spare input %s/%s is on %s, not on %s"
                                     % (name, pin, net, low)):
                     strays += 1
@@ -551,7 +583,7 @@ def check_connections(library, netlist, settings, groups, report):
                 if report.check(source == settings["scan_enable_port"], "spare register %s takes SE from %s, "
                                 "not from %s" % (name, source, settings["scan_enable_port"])):
                     enabled += 1
-    report.add("floating: %d of %d spare inputs float, %d tied inputs off their group's tie"
+    report.add("floating: %d of %d spare inputs float, %d inputs of unused spares off their group's tie"
                % (floating, inputs, strays), summary=True)
     report.add("scan enable: %d of %d spare registers on %s" % (enabled, registers, settings["scan_enable_port"]),
                summary=True)
@@ -826,6 +858,8 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="later files override earlier ones")
     parser.add_argument("--route-log", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--after-change", action="store_true",
+                        help="a metal change has used spares: report the reach of the groups left full")
     args = parser.parse_args()
 
     started = time.time()
@@ -834,6 +868,7 @@ def main():
     try:
         library = read_lefs(args.lef)
         settings = read_settings(args.settings)
+        settings["after_change"] = args.after_change
         widths = {layer: float(library.layers[layer]["WIDTH"][0]) for layer in TRACK_LAYERS}
         metals = {name: sorted({layer for layer, _ in shapes if layer in library.routing_layers})
                   for name, shapes in library.vias.items()}

@@ -40,10 +40,13 @@ for path in macro_lefs:
 
 # New cells of the change list
 inserted = set()
+wired = set()
 for line in read_text(changes_path).splitlines():
     words = line.split()
     if len(words) >= 2 and words[0] == "inserted":
         inserted.add(words[1])
+    elif len(words) >= 2 and words[0] == "wire":
+        wired.add(words[1])
 if not inserted:
     fail(f"{changes_path} lists no inserted cell")
 
@@ -105,6 +108,29 @@ missing = inserted - found
 if missing:
     fail(f"{len(missing)} inserted cells are not placed in {def_path}, such as {sorted(missing)[0]}")
 
+# Wiring of the listed nets, cyan
+drawn = set()
+nets_section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+if wired and not nets_section:
+    fail(f"{def_path} has no NETS section")
+painter.setPen(pya.QColor(0, 230, 230))
+for entry in re.findall(r"^\s*- (\S+)(.*?);\s*$", nets_section.group(1) if wired else "", re.S | re.M):
+    name = entry[0].replace("\\", "")
+    if name not in wired:
+        continue
+    drawn.add(name)
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", entry[1])[1:]:
+        last = None
+        statement = re.sub(r"RECT\s*\([^)]*\)", " ", statement)
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", statement):
+            x = last[0] if x == "*" else float(x) / units
+            y = last[1] if y == "*" else float(y) / units
+            if last is not None:
+                painter.drawLine(point(*last), point(x, y))
+            last = (x, y)
+if wired - drawn:
+    fail(f"{len(wired - drawn)} listed nets are not in {def_path}, such as {sorted(wired - drawn)[0]}")
+
 # New cells: registers large and yellow, logic red
 for master, x, y in marked:
     register = master.startswith(("DFF", "SDF"))
@@ -120,4 +146,5 @@ painter.end()
 
 if not image.save(picture):
     fail(f"cannot write {picture}")
-print(f"picture: {picture}, {len(marked) - registers} logic cells and buffers (red) and {registers} registers (yellow) marked")
+print(f"picture: {picture}, {len(marked) - registers} logic cells and buffers (red) and {registers} registers (yellow) "
+      f"marked, {len(drawn)} nets drawn (cyan)")
