@@ -19,7 +19,10 @@ sign-off tables of release 1.1 at 666 ps by hand and recomputed the port
 budgets, the energy base and the macro power. Items P1 to P3 come from a
 review of the plan of release 1.3 (Poteau-QKV Block Specification,
 section 17), made from the requirements, the plan and the run records of
-releases 1.0 to 1.2.
+releases 1.0 to 1.2. Items M1 to M5 come from a review of the plan of ECO 2
+and release 1.4 (Poteau-QKV Block Specification, section 18), made from the
+requirements, the plan, the locked limits of ECO 2, the interface, the
+specification and the RTL of the configuration slave and the core.
 Each finding below gives the failing case, its severity, the fix that the
 specification now holds, and the testbench run (``+test=NAME``) or flow run
 that covers it.
@@ -348,3 +351,73 @@ that covers it.
        scan flip-flop, and only its data input is tied.
      - The scan shift simulation through all eight chains of release 1.3,
        and the floorplan and scan check
+   * - M1
+     - Clearing the pending ``PAGE`` write with the registered
+       configuration reset leaves the forwarding flag, which only the core
+       reset clears, set. No completion then comes, the repeated write never
+       fires, and the slave waits in its core-wait state for every later core
+       access until a core reset. Gating the position request does the same,
+       since its completion is derived from the request.
+     - High
+     - Only the write itself is gated: the page table's macro write enable,
+       the position load and the state and step table write enables. Every
+       forwarded request completes and acknowledges as before.
+     - ``+test=cfg_reset``: a configuration reset at each edge of a
+       ``PAGE``, ``POSITION`` and state or step table write in mid-pass,
+       then the repeated write, its read-back and a local register access,
+       on the RTL and on the ECO's netlist
+   * - M2
+     - A ``PAGE`` write taken at the edge that first samples the reset goes
+       to the decode state and back to idle without reaching the core. A set
+       term of the core-wait state alone leaves ``CFG_DROP`` clear, so
+       software does not repeat the write. A ``PAGE`` read in the core-wait
+       state would set it.
+     - High
+     - ``CFG_DROP`` is set for a write to a core resource in the decode or
+       the core-wait state, never for a read. The count of fix 1 was redone
+       (Poteau-QKV Block Specification, section 18.1).
+     - ``+test=cfg_reset``: rows of the reset table for a write taken at the
+       edge before and at the first edge of the reset, and for a ``PAGE``
+       read at each edge
+   * - M3
+     - A ``POSITION`` write applied before its acknowledge reaches the slave
+       is lost from the slave's view, since the handshake reset clears the
+       acknowledge first. The write is applied and flagged. State and step
+       table writes were not gated, and a table write that fires at the edge
+       at which the core first sees the reset is applied.
+     - Medium
+     - The flag marks a taken write that the slave still waits for, which
+       software repeats. All four kinds leave the same state when applied
+       twice. The interface lists for each edge whether the write is
+       applied, and the gating covers all four write enables.
+     - ``+test=cfg_reset`` and ``+test=lookup``: the reset table for
+       ``PAGE``, ``POSITION``, a state table and a step table, with a state
+       write that waits for the drain
+   * - M4
+     - With both resets first sampled together, the core reset clears the
+       pending write, the configuration reset suppresses its SLVERR, and a
+       core reset that is still high later clears ``CFG_DROP``. Software does
+       not repeat the write, and the ``PAGE`` entry, which survives the core
+       reset, stays stale.
+     - Medium
+     - Neither reset clears ``CFG_DROP``. A configuration reset during a
+       core reset sets it, so it reads 1 after power-on, and only a W1C write
+       clears it.
+     - ``+test=core_reset``: both resets at three edges of a ``PAGE`` write
+       and a W1C clear at the first edge of a configuration reset during a
+       core reset; the four-state reset test reads ``STATUS`` after both
+       resets
+   * - M5
+     - An incremental global and detailed route moves neighbouring nets and
+       the ``clk`` and ``cfg_clk`` trunks near the slave, whatever their
+       wire type. Release 1.3 keeps 6.7 ps of hold at FF and a 5.2 ps
+       ``cfg_clk`` spread, a moved trunk can break hold on a path that the
+       change does not touch, and no buffer can then be added.
+     - Medium
+     - Only the changed nets are routed, in a scratch session in which
+       every other net is held as special wiring, and their wiring is
+       spliced into the patched DEF. A DEF comparison shows that no other
+       net changed, and the ECO stage times the whole design at SS and FF in
+       both modes in a view within 1 ps of sign-off's.
+     - The ECO stage's DEF comparison and timing gate (``make eco2-route``)
+       and sign-off's slack over the whole of release 1.4

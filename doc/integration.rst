@@ -549,3 +549,30 @@ such a change on the routed design: the spare count by type and clock, the
 reach of the groups, the spare share of the standard-cell area, the tie and
 scan connections, the free tracks on M2 to M4 around each group and the
 global route's overflow.
+
+12 Release 1.4: dropped-write status
+====================================
+
+Release 1.4 is ECO 2 on release 1.3's layout, made in the metal layers alone
+(Poteau-QKV Block Specification, section 18). Its cells, fill, outline,
+pins, pin order and pin layers are release 1.3's, so its abstract takes the
+same place in the parent and the sequencer counts are unchanged. ``make
+eco2`` writes its files to ``build/eco2/final`` and ``build/eco2/views``,
+with the names and contents of section 2. It replaces release 1.3 for new
+tape-outs once signed off.
+
+No port changes. ``STATUS`` gains ``CFG_DROP`` at bit 7, which reads 1 after
+power-on, is kept by either reset alone and raises no interrupt (Poteau-QKV
+Interface, section 8.6). The parent's software must clear it while it
+initializes the block, read ``STATUS`` after every configuration reset as
+before, and repeat its last unanswered ``PAGE``, ``POSITION`` or table write
+when ``CFG_DROP`` is set. A write left unanswered with ``CFG_DROP`` clear was
+applied. Software written for release 1.3 that writes 0x7F to ``STATUS`` to
+clear the error bits leaves ``CFG_DROP`` set, which changes nothing else.
+
+The change took eleven spare cells of four grid groups and one of the two
+``cfg_clk`` spare registers. ``build/eco2/patch.rpt`` lists the spares used,
+the pins moved and the nets changed, and ``build/eco2/patch/def_compare.rpt``
+the nets that differ from release 1.3's DEF, all on that list. A later
+metal-only change starts from release 1.4's final DEF and takes the spares
+that the spare check (``make eco2-checks``) reports as left.

@@ -537,9 +537,11 @@ SLVERR. The local registers answer normally during a core reset, and
 SLVERR at any time.
 
 A configuration reset alone holds the slave's handshake outputs low and
-drops an access in flight without a response. A table, page or position
-access that had already reached the core is either applied whole or not at
-all. The core finishes the layer in progress on its copy, and the next layer
+drops an access in flight without a response. In releases 1.0 to 1.3 a
+table, page or position access that had already reached the core is either
+applied whole or not at all. From release 1.4 on the edge at which the
+reset is seen fixes the outcome, and ``STATUS.CFG_DROP`` records a write
+left waiting (section 18 and Poteau-QKV Interface, section 8.6). The core finishes the layer in progress on its copy, and the next layer
 waits for ``RUN``.
 
 11 Modes and scan
@@ -928,7 +930,9 @@ layout for new tape-outs.
 ----------------------------
 
 The spare mix is counted from two fixes taken from the known weaknesses of
-the block. The first drops a page-table or position access that has already
+the block. Fix 1 was later made as ECO 2 in a different form, whose count is
+given in section 18.1; the mix below is that of the first count, to which
+release 1.3 was laid out. The first drops a page-table or position access that has already
 reached the core when a configuration reset asserts, and records the drop in
 the slave. The second reads the page table again for a pass that follows a
 ``PAGE`` write within one address key, instead of at the next key. Their
@@ -1047,3 +1051,83 @@ Spare scan enables                      On ``scan_en``
 Free tracks around each group           At least 15% on each of M2, M3, M4
 Global-route overflow                   None
 ======================================  ======================================
+
+18 ECO 2 and release 1.4
+========================
+
+ECO 2 makes fix 1 of section 17.1 on release 1.3's routed layout in the
+metal layers alone, and release 1.4 is its result. Once the core sees the
+registered configuration reset, no ``PAGE``, ``POSITION``, state-table or
+step-table write is applied, and ``STATUS.CFG_DROP`` (bit 7) records a write
+that the slave had taken and still waited for when the reset came
+(Poteau-QKV Interface, section 8.6). No port is added or changed. Release
+1.4 keeps every cell, tap and fill cell of release 1.3 in its place, with
+its outline, pins and pin order, and changes only wires and vias. Its
+sign-off configuration is ``signoff/poteau_qkv_eco2.toml``, with its own
+locked limits, which are those of release 1.3 with no cell added, removed,
+moved or resized and release 1.3's base layers kept. Release 1.4 replaces
+release 1.3 as the 1.41 GHz layout for new tape-outs.
+
+18.1 Logic and spare cells
+--------------------------
+
+Only the write itself is gated in the core. Each request still completes and
+toggles its acknowledge, so the slave's handshake stays aligned with the
+core's and the first access after the reset is served. The slave's flag is
+set by the reset in the decode or core-wait state of a write to a core
+resource, and by a configuration reset during a core reset. Neither reset
+clears it. The count of fix 1 is redone for this logic below.
+
+=====================================  ==========================================  ======================
+Change                                 Logic                                       Cells
+=====================================  ==========================================  ======================
+Page table                             Macro write enable AND the inverted         1 AO21
+                                       registered configuration reset
+State and step tables                  The access's write flag AND the inverted    1 AO21
+                                       reset, where it meets the four table
+                                       write enables
+Position                               The forwarded write flag AND the inverted   1 AO21, 1 INV
+                                       reset, and its complement, where they meet
+                                       the position load
+Slave, set and hold                    Write in the decode state of a core         1 ``cfg_clk`` register,
+                                       access or in the core-wait state (OA21),    1 OA21, 1 NAND2,
+                                       W1C of bit 7 (NAND2), the flag from the     1 INV, 1 AO22, 1 AO21
+                                       register's inverted output (INV), set or
+                                       hold (AO22), set by both resets (AO21)
+Slave, read                            Bit 7 of the read data on a ``STATUS``      1 AO21
+                                       read
+=====================================  ==========================================  ======================
+
+The fix takes 5 AO21, 1 OA21, 1 AO22, 1 NAND2 and 2 inverters beside its
+register, 11 cells in all. An AND with the inverted reset is an AO21 whose
+OR input stays on its tie. Copies of the inverted configuration reset already
+run within 30 um of each core gate, so the two buffers of the first count
+are not needed. The slave's six gates come from the one grid group nearest to
+the ``cfg_clk`` spare register that holds them all, and each core gate from
+the grid group nearest to the pins that it drives. ECO 2 therefore uses four
+grid groups and one of the two ``cfg_clk`` spare registers.
+
+18.2 Metal-only change
+----------------------
+
+The ECO stage maps the patched RTL's change onto release 1.3's spare cells.
+It finds every net that a gate reads by its function over the named
+registers, the copy nearest to the spare first, and every pin that moves by
+the registers and macros that its cone feeds. It takes a spare input only off
+its tie, and a used spare register keeps its clock, scan input and scan
+enable, so the chains keep their order and length. The changed nets, the
+spare ties among them, are routed in a scratch session in which every other
+net is held as special wiring, and their wiring is spliced back into the
+DEF, because the router otherwise moves neighbouring nets and clock trunks.
+A DEF comparison then shows that no other net's wiring changed. The stage
+times the whole design at SS and FF in both modes, with parasitics extracted
+as sign-off extracts them, and stops on a negative slack, because no later
+stage can add a buffer. An antenna violation would be fixed by a layer
+change and a timing miss by a spare buffer or another route.
+
+The routed netlist is proven equal to the patched RTL, the scan shift
+simulation runs through all eight chains of the ECO's netlist, and the spare
+check reports the spares used and left, the reach of the groups that are
+still full and the free tracks around the groups. The reach bound of section
+17.3 is the grid's before any change, so after ECO 2 it is reported and not
+judged.

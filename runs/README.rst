@@ -49,6 +49,8 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 33     310ab4b   sign-off PASS   +17.3    0        +6.7     0         0      10,040    ``spares.rst``
 34     310ab4b   release PASS    +17.3    0        +6.7     0         0      10,040    ``spares.rst``
 35     310ab4b   release PASS    +17.3    0        +6.7     0         0      10,040    ``spares.rst``
+36     trial     ECO stage       +22.9    0        +6.7     0         0      n/a       ``eco2.rst``
+37     trial     sign-off PASS   +22.9    0        +6.7     0         0      10,040    ``eco2.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -115,3 +117,10 @@ in 7 minutes, with final DEFs byte for byte those of run 33, and applied the
 release bars to the four configurations one after the other at 12 cores.
 Each gave SIGNOFF PASS with nothing open, the lock check passing in each.
 Release 1.3 is commit ``310ab4b``.
+
+Runs 36 and 37 are ECO 2 on release 1.3's final layout, in ``build/eco2``.
+Their slack is that of the ECO stage's view, which extracts as sign-off
+does, and no longer the router's own extraction, which read +17.3 ps on
+release 1.3. Run 36 is the development of the metal-only stage, and run 37
+the whole sign-off of ``signoff/poteau_qkv_eco2.toml`` with ``--record`` on
+the working tree of commit ``f323c64``, which passed.

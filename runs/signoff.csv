@@ -44,6 +44,21 @@ poteau_qkv_eco1,setup_slack_ns,0.024429
 poteau_qkv_eco1,synth_cells,53915
 poteau_qkv_eco1,timed_endpoints,54588
 poteau_qkv_eco1,wire_length_um,405578
+poteau_qkv_eco2,bench_lanes,64
+poteau_qkv_eco2,bench_layer_cycles,98792
+poteau_qkv_eco2,cell_area_um2,10039.6
+poteau_qkv_eco2,core_area_um2,31942.4
+poteau_qkv_eco2,die_area_um2,32741
+poteau_qkv_eco2,excepted_endpoints,0
+poteau_qkv_eco2,exceptions,2
+poteau_qkv_eco2,hold_slack_ns,0.006717
+poteau_qkv_eco2,layer_cycles_at_64_lanes,98792
+poteau_qkv_eco2,period_ns,0.709
+poteau_qkv_eco2,power_mw,119.765
+poteau_qkv_eco2,setup_slack_ns,0.022975
+poteau_qkv_eco2,synth_cells,53885
+poteau_qkv_eco2,timed_endpoints,54830
+poteau_qkv_eco2,wire_length_um,396690
 poteau_qkv_spares,bench_lanes,64
 poteau_qkv_spares,bench_layer_cycles,98792
 poteau_qkv_spares,cell_area_um2,10039.6

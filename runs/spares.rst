@@ -275,8 +275,10 @@ views and are estimates, as in the other releases. The ``cfg_clk`` tree is
 5.2 ps wide after routing, against release 1.0's 4.0 ps: the handshake
 registers beside the AXI4-Lite pins arrive first and the register clock
 gate's branch last. Routing added 1.6 ps to what the tree stage built.
-The stall network stays at its limit of 48 sinks. No metal-only change has
-been made on the layout, so the room around the groups is measured by
-free tracks and not by a routed fix. ``signoff run --release`` has not yet
-been run on all four configurations of commit ``310ab4b``, so release 1.3
-is not marked; the run table lists the release runs that were made.
+The stall network stays at its limit of 48 sinks. No metal-only change had
+been made on the layout when it was released, so the room around the groups
+was measured by free tracks and not by a routed fix; ECO 2 later made one
+(``runs/eco2.rst``). ``signoff run --release`` was run on all four
+configurations of commit ``310ab4b`` in run 35, after this record was first
+written, and gave SIGNOFF PASS for each with nothing open, so release 1.3 is
+marked as released with that commit (README, section 9).
