@@ -1000,12 +1000,17 @@ eco2-checks: eco2
 ECO2_MITER    := $(ECO2_BUILD)/miter
 PROOF_WALL    := 2400
 
+# A bounded search of 8 frames first, which finds a difference quickly,
+# then the proof.
 # $(call netlist_proof,GOLD,GATE,FOLDER)
-netlist_proof = python3 eco/netlist_miter.py --gold $(1) --gate $(2) --lef $(MACRO_LEFS) \
+netlist_proof = rm -f $(3)/search.log $(3)/proof.log; \
+                python3 eco/netlist_miter.py --gold $(1) --gate $(2) --lef $(MACRO_LEFS) \
                     --liberty $(ECO2_LIBS) --folder $(3) \
-                && cd $(3) && yosys -q -l miter.log miter.ys > /dev/null \
-                && timeout $(PROOF_WALL) yosys-abc -c "read_aiger miter.aig; dprove -v" > proof.log 2>&1; \
-                tail -3 $(3)/proof.log; grep -q "^Networks are equivalent" $(3)/proof.log
+                && (cd $(3) && yosys -q -l miter.log miter.ys > /dev/null) \
+                && timeout $(PROOF_WALL) yosys-abc -c "read_aiger $(3)/miter.aig; bmc3 -F 8" > $(3)/search.log 2>&1 \
+                && tail -1 $(3)/search.log && ! grep -q "was asserted" $(3)/search.log \
+                && timeout $(PROOF_WALL) yosys-abc -c "read_aiger $(3)/miter.aig; dprove -v" > $(3)/proof.log 2>&1 \
+                && tail -2 $(3)/proof.log && grep -q "^Networks are equivalent" $(3)/proof.log
 
 eco2-equivalence: $(ECO2_DB) $(ECO2_SYNTH)
 	@$(ECO2_MAKE) equivalence NETLIST=$(ECO2_SYNTH)
@@ -1015,7 +1020,7 @@ eco2-equivalence: $(ECO2_DB) $(ECO2_SYNTH)
 # The second leg must fail on release 1.3's netlist, which lacks the change.
 eco2-equivalence-fails: $(ECO2_SYNTH)
 	@mkdir -p $(ECO2_BUILD)/faults
-	@$(call expect_failure,$(ECO2_BUILD)/faults/miter.log,NOT EQUIVALENT, \
+	@$(call expect_failure,$(ECO2_BUILD)/faults/miter.log,was asserted in frame, \
 	    $(call netlist_proof,$(ECO2_SYNTH),$(ECO2_START).v,$(ECO2_BUILD)/faults/miter))
 
 .PHONY: eco2-src eco2-synth eco2-route eco2 eco2-layout-checks eco2-compare-fails eco2-checks eco2-equivalence eco2-equivalence-fails
