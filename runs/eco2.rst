@@ -131,8 +131,12 @@ The equivalence step found no relation between the registers of the ECO's
 netlist and the patched RTL, so the proof has two legs. The patched RTL is
 proven equal to its own synthesis by the equivalence step, and that netlist
 equal to the ECO's routed netlist by a sequential proof of a Yosys miter in
-ABC (``make eco2-equivalence``). The second leg is seen to fail on release
-1.3's netlist (``make eco2-equivalence-fails``). The sign-off command's
+ABC (``make eco2-equivalence``): a bounded search of 8 frames, then
+``dprove``, which ended "Networks are equivalent" in 211 s. The second leg
+fails on release 1.3's netlist, which lacks the change: the search finds the
+difference in frame 7 (``make eco2-equivalence-fails``). A first form of the
+proof, ABC's ``dsec`` on a miter of Yosys assertions, called that bad input
+equal too, and was dropped. The sign-off command's
 ``equiv`` check compared the final netlist with the patched copy's synthesis
 and its ``rtl`` check with the RTL, and both passed in run 37.
 
