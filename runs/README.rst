@@ -51,6 +51,7 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 35     310ab4b   release PASS    +17.3    0        +6.7     0         0      10,040    ``spares.rst``
 36     trial     ECO stage       +22.9    0        +6.7     0         0      n/a       ``eco2.rst``
 37     trial     sign-off PASS   +22.9    0        +6.7     0         0      10,040    ``eco2.rst``
+38     6781a4c   release PASS    +22.9    0        +6.7     0         0      10,040    ``eco2.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -123,4 +124,15 @@ Their slack is that of the ECO stage's view, which extracts as sign-off
 does, and no longer the router's own extraction, which read +17.3 ps on
 release 1.3. Run 36 is the development of the metal-only stage, and run 37
 the whole sign-off of ``signoff/poteau_qkv_eco2.toml`` with ``--record`` on
-the working tree of commit ``f323c64``, which passed.
+the working tree that became commits ``102e332`` to ``f323c64``, which
+passed. The later commits change no file that the sign-off reads.
+
+Run 38 rebuilt the five layouts from a clean checkout of commit
+``e0a6ea4`` (release 1.4's code, commit ``6781a4c``, and documents) with the
+lock beside it, with ``make final views eco1 grade-views spares-views eco2
+eco2-synth THREADS=8`` in 17 minutes. The final DEFs of releases 1.0 to 1.3
+were byte for byte those of run 33 (md5 62441421..., 39111efd..., 6700a9f9...,
+9394ff47...), and release 1.4's final DEF and synthesized reference those of
+run 37 (md5 29811dab... and 12ad6f6c...). ``signoff run --release -j 12`` on
+``signoff/poteau_qkv_eco2.toml`` then gave SIGNOFF PASS with nothing open in
+31 minutes, 30 checks passed. Release 1.4 is commit ``6781a4c``.

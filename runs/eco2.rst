@@ -102,7 +102,18 @@ fanout and SLVT share on the routed DEF, the spare check, the clock trees,
 scan shift through all eight chains of the ECO's netlist (1,875 shift
 cycles), the four-state reset test on the RTL and the synthesized netlist
 with ``STATUS`` reading 0x80 after both resets, the hand-off views in a
-parent, and the hold buffers by class.
+parent (timing model 0.22 ps optimistic and 0.60 ps pessimistic against flat
+timing), and the hold buffers by class. The abstract LEF holds the lines of
+release 1.3's, with the supply pins written in another order, since the
+ECO's database is read from its DEF.
+
+Run 38 rebuilt the five layouts from a clean checkout of the release, the
+final DEFs of releases 1.0 to 1.3 byte for byte those of run 33 and release
+1.4's that of run 37, and applied the release bars::
+
+    PASS  lock         3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS poteau_qkv_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 4 Worst paths
 =============
