@@ -135,4 +135,9 @@ were byte for byte those of run 33 (md5 62441421..., 39111efd..., 6700a9f9...,
 9394ff47...), and release 1.4's final DEF and synthesized reference those of
 run 37 (md5 29811dab... and 12ad6f6c...). ``signoff run --release -j 12`` on
 ``signoff/poteau_qkv_eco2.toml`` then gave SIGNOFF PASS with nothing open in
-31 minutes, 30 checks passed. Release 1.4 is commit ``6781a4c``.
+31 minutes, 30 checks passed. Release 1.4 is commit ``6781a4c``. On the same
+checkout and build the release bars of ``signoff/poteau_qkv_spares.toml``
+gave SIGNOFF PASS with nothing open in 35 minutes (30 checks). The release
+run of ``signoff/poteau_qkv.toml`` was still under way when the session
+ended, and those of ECO 1 and the grade were not started; all three passed
+the release bars in run 35 on the same layouts, byte for byte.
