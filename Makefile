@@ -464,7 +464,9 @@ SIGNOFF_OPTS ?=
 # measure: floorplan and scan targets, fanout and threshold share on the
 # placed and routed design, scan shift and four-state reset simulations, the
 # hand-off views in a parent, and the hold buffer count by path class.
-signoff: final views eco1 grade-views spares-views eco2 eco2-synth
+SIGNOFF_VIEWS := final views eco1 grade-views spares-views eco2 eco2-synth
+
+signoff: $(SIGNOFF_VIEWS)
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory check-placed check-routed clock-tree scan-sim reset-x-sim handoff \
@@ -478,6 +480,26 @@ signoff: final views eco1 grade-views spares-views eco2 eco2-synth
 	signoff run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory eco2-checks eco2-equivalence || status=1; \
 	exit $$status
+
+# Each configuration's views from an empty build folder: a step that reads a
+# patched source copy must come after the copy, which a dry run of make
+# shows. It must fail on release 1.4's Makefile, whose ECO 2 views read the
+# copy without asking for it.
+MAKE_ORDER_BAD := 0e8c154
+
+make-order:
+	@mkdir -p $(BUILD)/make_order
+	python3 checks/make_order.py --report $(BUILD)/make_order/make_order.rpt --threads $(THREADS) $(SIGNOFF_VIEWS)
+
+make-order-fails:
+	@mkdir -p $(BUILD)/make_order
+	git show $(MAKE_ORDER_BAD):Makefile > $(BUILD)/make_order/Makefile.bad
+	@$(call expect_failure,$(BUILD)/make_order/bad.log,reads .*/eco2/src before it is made, \
+	    python3 checks/make_order.py --makefile $(BUILD)/make_order/Makefile.bad \
+	        --report $(BUILD)/make_order/bad.rpt --threads $(THREADS) \
+	        final views eco1 grade-views spares-views eco2 eco2-synth)
+
+.PHONY: make-order make-order-fails
 
 # Insertion delay and skew of each tree, over every register and SRAM clock
 # pin, at the slow corner with the final parasitics
@@ -974,7 +996,7 @@ $(ECO2_DB): $(STAMPS)/eco2_layout
 # Through routing and the gate, as CI runs it
 eco2-route: $(ECO2_DB)
 
-eco2: $(ECO2_DB)
+eco2: $(ECO2_DB) $(ECO2_DESIGN)
 	@$(ECO2_MAKE) final views
 
 eco2-layout-checks: eco2-route

@@ -160,6 +160,10 @@ step eco2-source         make eco2-src
 step eco2-function       signoff run signoff/poteau_qkv_eco2.toml --only lock,design,bench \
                              --out build/signoff/ci-eco2-function -j "$threads"
 
+# Every configuration's views come after the patched copies that they read.
+step make-order          make make-order THREADS="$threads"
+step make-order-fails    make make-order-fails THREADS="$threads"
+
 # The release's layouts and the new layouts side by side, each at the
 # signed-off thread count, so that each builds the signed-off layout
 rm -f "$log_dir"/branch-*.count
