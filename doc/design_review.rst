@@ -22,7 +22,12 @@ section 17), made from the requirements, the plan and the run records of
 releases 1.0 to 1.2. Items M1 to M5 come from a review of the plan of ECO 2
 and release 1.4 (Poteau-QKV Block Specification, section 18), made from the
 requirements, the plan, the locked limits of ECO 2, the interface, the
-specification and the RTL of the configuration slave and the core.
+specification and the RTL of the configuration slave and the core. Items
+L1 to L5 come from a review of the plan of release 1.5 (Poteau-QKV Block
+Specification, section 19), made from the requirements, the plan, the
+locked limits of release 1.5, the RTL, the ECO patches, the clock tree stage,
+the constraints and the documents, and the power by instance and activity
+by pin of a clean rebuild of release 1.0.
 Each finding below gives the failing case, its severity, the fix that the
 specification now holds, and the testbench run (``+test=NAME``) or flow run
 that covers it.
@@ -421,3 +426,66 @@ that covers it.
        both modes in a view within 1 ps of sign-off's.
      - The ECO stage's DEF comparison and timing gate (``make eco2-route``)
        and sign-off's slack over the whole of release 1.4
+   * - L1
+     - The sign-off's equivalence against release 1.4's synthesis compares
+       every SRAM input pin, the clock included, and folds a clock gate into
+       an enable only for flip-flops. In release 1.5 each SRAM's clock pin
+       is its gate's output, which stays low in a cycle with no access while
+       release 1.4's pin follows ``clk``, so all 15 points differ and the
+       proof fails.
+     - High
+     - In the proof against release 1.4 the SRAM gates' enables are held at
+       1 as inserted logic, since an SRAM ignores an edge while its
+       ``ce_in`` is low. A check shows that each gate's enable and its SRAM's
+       ``ce_in`` are one net, and fails once where they differ. The proofs
+       against release 1.5's own RTL and synthesis stay as they are.
+     - Sign-off ``equiv`` of ``poteau_qkv_lowpower_r14`` (``--only equiv``),
+       on the synthesis and on the final netlist; ``make
+       lowpower-enable-check`` and ``make lowpower-enable-check-fails``
+   * - L2
+     - The clock-gate wrapper's ICGx1 cannot take the place of an SRAM's tap
+       buffer: into the SRAM's 25 fF clock pin and its wire it gives 96 ps of
+       delay and 195 ps of slew at TT, against 37 ps and 52 ps of BUFx4f.
+       That breaks the 60 ps clock slew limit and the SRAM's input
+       transition, and a clock 40 ps later at FF breaks hold at many SRAM
+       inputs.
+     - Medium
+     - The clock tree stage sets each SRAM gate to ICGx4, the drive of the
+       tap buffer, when it puts the gate on the early tap beside the SRAM's
+       clock pin. The run record gives each SRAM's clock arrival and slew
+       against release 1.4's.
+     - Sign-off ``clocks``, ``electrical`` and ``slack`` of
+       ``poteau_qkv_lowpower``; the table of SRAM clocks in the run record
+       of release 1.5
+   * - L3
+     - The plan's power breakdown counted the SRAMs' leakage twice, as a
+       class of its own and inside the SRAMs' power, so its classes summed
+       2.2 mW over the block's total.
+     - Low
+     - The breakdown gives each class with its leakage inside it, and the
+       SRAM class holds the SRAMs' leakage.
+     - The power table by class of section 19, written by
+       ``checks/power_classes.py`` from the sign-off runs
+   * - L4
+     - The plan named the weight intake's registers as a register gating
+       candidate, but its port register has no load enable, its
+       distribution root loads in about 94% of cycles and its header slices
+       are gated already.
+     - Low
+     - The register gate is the KV writer's pair offsets (768 registers,
+       loaded in one cycle of two of a KV write), and register gating is
+       counted at about 2 mW of margin.
+     - The list of clock gates with their groups and shares of edges in
+       section 19, and the power by class in the run record
+   * - L5
+     - An enable computed a cycle earlier from registered state alone
+       cannot serve the skid FIFO's write, the query read or the staging
+       read, which follow ``wgt_valid``, ``qry_ready``, ``m_axi_awready``,
+       ``m_axi_wready`` and ``m_axi_bvalid`` in the same cycle.
+     - Low
+     - No enable is moved a cycle earlier. Each gate is enabled by its
+       SRAM's chip enable of the same cycle, and the enables that follow a
+       port input in that cycle are port paths, timed against that port's
+       budget through the gate's clock-gating check.
+     - Sign-off ``slack`` (with the clock-gating checks) and ``sdc`` of
+       ``poteau_qkv_lowpower``; the list of port-fed enables in section 19
