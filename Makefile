@@ -68,6 +68,9 @@ SDC_SHIFT    := constraints/shift.sdc
 CLOCK_PERIOD ?= 709
 LAYOUT_SETTINGS ?=
 LAYOUT_SCRIPTS  ?=
+# The checks read settings files as text; a layout whose settings file
+# sources another names both here, the sourced one first.
+CHECK_SETTINGS  ?= $(LAYOUT_SETTINGS)
 
 export FLOW_HOME DESIGN_TOP RTL_FILES RTL_PARAMS PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST CELL_LEFS \
        TECH_LEF MACRO_LIBS MACRO_LEFS DONT_USE SDC_FUNC SDC_SHIFT THREADS CLOCK_PERIOD LAYOUT_SETTINGS
@@ -206,7 +209,7 @@ MACROS_OF    ?=
 # $(call layout_checks,DEF)
 define layout_checks
 	python3 checks/floorplan_check.py --def $(1) --lef $(LAYOUT_LEFS) \
-	    --settings flow/settings.tcl $(LAYOUT_SETTINGS) --floorplan-report $(FLOORPLAN_RPT) \
+	    --settings flow/settings.tcl $(CHECK_SETTINGS) --floorplan-report $(FLOORPLAN_RPT) \
 	    $(if $(MACROS_OF),--macros-of $(MACROS_OF))
 	CHECK_DEF=$(1) openroad -no_init -exit checks/fanout_check.tcl
 	CHECK_DEF=$(1) openroad -no_init -exit checks/vt_share.tcl
@@ -425,7 +428,7 @@ ROUTE_LOG     ?= $(BUILD)/route/route.log
 # $(call spare_check,DEF,REPORT)
 SPARE_CHECK_OPTS ?=
 spare_check   = python3 checks/spare_check.py --def $(1) --lef $(LAYOUT_LEFS) \
-                    --settings flow/settings.tcl $(LAYOUT_SETTINGS) --route-log $(ROUTE_LOG) --report $(2) \
+                    --settings flow/settings.tcl $(CHECK_SETTINGS) --route-log $(ROUTE_LOG) --report $(2) \
                     $(SPARE_CHECK_OPTS)
 
 spare-check: $(ROUTED_DB)
@@ -464,7 +467,7 @@ SIGNOFF_OPTS ?=
 # measure: floorplan and scan targets, fanout and threshold share on the
 # placed and routed design, scan shift and four-state reset simulations, the
 # hand-off views in a parent, and the hold buffer count by path class.
-SIGNOFF_VIEWS := final views eco1 grade-views spares-views eco2 eco2-synth
+SIGNOFF_VIEWS := final views eco1 grade-views spares-views eco2 eco2-synth lowpower-views
 
 signoff: $(SIGNOFF_VIEWS)
 	status=0; \
@@ -479,6 +482,9 @@ signoff: $(SIGNOFF_VIEWS)
 	$(MAKE) --no-print-directory spares-checks || status=1; \
 	signoff run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	$(MAKE) --no-print-directory eco2-checks eco2-equivalence || status=1; \
+	signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
+	signoff run $(LP_R14_CONFIG) -j $(THREADS) --only equiv --out $(LP_R14_OUT) || status=1; \
+	$(MAKE) --no-print-directory lowpower-checks lowpower-equivalence || status=1; \
 	exit $$status
 
 # Each configuration's views from an empty build folder: a step that reads a
@@ -1056,3 +1062,98 @@ eco2-picture: $(ECO2_DB)
 	    $(KLAYOUT) -b -r eco/picture.py
 
 .PHONY: eco2-picture
+
+# ==============================================================================
+# Release 1.5: clock gating of the SRAMs and idle registers
+# ==============================================================================
+
+# Release 1.5 is release 1.4's function, ECO 2's patched copy, with the
+# clock-gating patch on top, laid out anew from synthesis at 709 ps in a
+# build folder of its own as release 1.3 was: its outline, pins, macro
+# placement and spare grid. Its settings file reads release 1.3's first.
+LP_NAME       := lowpower
+LP_BUILD      := $(BUILD)/$(LP_NAME)
+LP_SRC        := $(LP_BUILD)/src
+LP_PATCHES    := eco/clock_gating_rtl.patch
+LP_RTL        := $(addprefix $(LP_SRC)/,$(RTL_FILES))
+LP_DESIGN     := $(LP_BUILD)/design.json
+LP_SETTINGS   := flow/spares_lowpower.tcl
+LP_CONFIG     := signoff/$(DESIGN_TOP)_$(LP_NAME).toml
+LP_R14_CONFIG := signoff/$(DESIGN_TOP)_$(LP_NAME)_r14.toml
+LP_FINAL      := $(LP_BUILD)/final/$(DESIGN_TOP)
+LP_R14_OUT    := $(BUILD)/signoff/$(DESIGN_TOP)_$(LP_NAME)_r14
+
+$(eval $(call stamp_rule,lp_src,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) eco/design_json.py,patch -p1))
+
+$(LP_DESIGN): $(STAMPS)/lp_src
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO_COPIED) $(LP_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES); do \
+	    patch -d $(LP_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch_file; \
+	done
+	python3 eco/design_json.py --source $(LP_SRC)/design.json --folder $(LP_SRC) --output $@
+
+lowpower-src: $(LP_DESIGN)
+
+LP_MAKE        = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL)" \
+                 CLOCK_PERIOD=709 LAYOUT_SETTINGS=$(LP_SETTINGS) \
+                 LAYOUT_SCRIPTS="$(SPARES_SETTINGS) $(SPARES_SCRIPTS)" \
+                 CHECK_SETTINGS="$(SPARES_SETTINGS) $(LP_SETTINGS)" \
+                 $(SPARES_SYNTH) MACROS_OF=$(SPARES_BUILD)/final/$(DESIGN_TOP).def \
+                 RESET_BENCH=$(LP_SRC)/tests/reset/reset_x_tb.sv \
+                 MODEL_SOURCES="$$(ls $(LP_SRC)/model/poteau_model/*.py | tr '\n' ' ')" \
+                 POWER_TABLE=$(BUILD)/signoff/$(DESIGN_TOP)_$(LP_NAME)/power/instances.tsv
+
+lowpower-synth: $(LP_DESIGN)
+	@$(LP_MAKE) synth
+
+lowpower-place: $(LP_DESIGN)
+	@$(LP_MAKE) place
+
+# Through the ECO stage, as CI runs it
+lowpower-route: $(LP_DESIGN)
+	@$(LP_MAKE) eco
+
+lowpower-final: $(LP_DESIGN)
+	@$(LP_MAKE) final
+
+lowpower-views: $(LP_DESIGN)
+	@$(LP_MAKE) final views
+
+# The macros are held to release 1.3's final layout.
+lowpower-layout-checks: lowpower-route
+	@$(LP_MAKE) check-placed check-routed spare-check
+
+# Each SRAM's clock gate is enabled by the net on the SRAM's ce_in, one gate
+# to an SRAM
+gate_enable_check = python3 checks/gate_enable_check.py --netlist $(1) --report $(2)
+
+lowpower-enable-check: lowpower-final
+	$(call gate_enable_check,$(LP_FINAL).v,$(LP_BUILD)/final/gate_enable.rpt)
+
+# The check must fail on a netlist in which one gate's enable is another net.
+lowpower-enable-check-fails: lowpower-final
+	@mkdir -p $(LP_BUILD)/faults
+	python3 checks/netlist_break.py --netlist $(LP_FINAL).v --fault gate-enable \
+	    --output $(LP_BUILD)/faults/gate_enable.v
+	@$(call expect_failure,$(LP_BUILD)/faults/gate_enable.log,FAIL .*enable, \
+	    $(call gate_enable_check,$(LP_BUILD)/faults/gate_enable.v,$(LP_BUILD)/faults/gate_enable.rpt))
+
+lowpower-checks: lowpower-views
+	@$(LP_MAKE) check-placed check-routed spare-check clock-tree scan-sim reset-x-sim handoff hold-buffers
+	@$(MAKE) --no-print-directory lowpower-enable-check lowpower-enable-check-fails
+
+lowpower-port-hold: lowpower-final
+	@$(LP_MAKE) port-hold
+
+# The project's equivalence step: the final netlist against the patched RTL
+lowpower-equivalence: lowpower-final
+	@$(LP_MAKE) equivalence NETLIST=$(LP_FINAL).v
+
+lowpower-picture: lowpower-route
+	@$(LP_MAKE) spare-picture
+
+.PHONY: lowpower-src lowpower-synth lowpower-place lowpower-route lowpower-final lowpower-views \
+        lowpower-layout-checks lowpower-enable-check lowpower-enable-check-fails lowpower-checks \
+        lowpower-port-hold lowpower-equivalence lowpower-picture

@@ -107,6 +107,26 @@ new_layout_steps() {
     step spares-equivalence  make spares-equivalence THREADS="$threads"
 }
 
+#------------------------------------------------------------------------------
+# Release 1.5: release 1.4's function with clock gating, laid out anew
+#------------------------------------------------------------------------------
+
+# Its layout checks hold the macros to release 1.3's and run after the join.
+lowpower_steps() {
+    local threads=$1
+
+    step lp-function         signoff run signoff/poteau_qkv_lowpower.toml --only lock,design,bench \
+                                 --out build/signoff/ci-lp-function -j "$threads"
+    step lp-layout           make lowpower-final THREADS="$threads"
+    step lp-layout-gate      python3 checks/flow_gate.py build/lowpower/eco/gate.rpt --config poteau_qkv_lowpower \
+                                 --require "${gate_figures[@]}"
+    step lp-early            signoff run signoff/poteau_qkv_lowpower.toml --early build/lowpower/place/poteau_qkv.def \
+                                 --out build/signoff/ci-lp-early -j "$threads"
+    step lp-enable-check     make lowpower-enable-check
+    step lp-enable-fails     make lowpower-enable-check-fails
+    step lp-equivalence      make lowpower-equivalence THREADS="$threads"
+}
+
 # A branch of steps in the background, its counts and failures in a file
 branch() {
     local name=$1
@@ -160,6 +180,9 @@ step eco2-source         make eco2-src
 step eco2-function       signoff run signoff/poteau_qkv_eco2.toml --only lock,design,bench \
                              --out build/signoff/ci-eco2-function -j "$threads"
 
+# Patched copy of release 1.5 on top of ECO 2's
+step lp-source           make lowpower-src
+
 # Every configuration's views come after the patched copies that they read.
 step make-order          make make-order THREADS="$threads"
 step make-order-fails    make make-order-fails THREADS="$threads"
@@ -169,14 +192,17 @@ step make-order-fails    make make-order-fails THREADS="$threads"
 rm -f "$log_dir"/branch-*.count
 branch release release_steps "$threads"
 branch new new_layout_steps "$threads"
+branch lowpower lowpower_steps "$threads"
 wait
 join_branch release
 join_branch new
+join_branch lowpower
 
 # Layout checks of the new layouts, against release 1.0's macro placement
 step grade-checks        make grade-layout-checks
 step spares-checks       make spares-layout-checks
 step spares-check-fails  make spares-check-fails
+step lp-checks           make lowpower-layout-checks
 
 # ECO 2: the metal-only change on release 1.3's final layout, through
 # routing, with its DEF comparison, timing gate and spare check, and the

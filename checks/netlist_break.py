@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+import tempfile
 from pathlib import Path
 
 from cell_models import read_models
@@ -17,6 +18,8 @@ from scan_shift import Netlist, NetlistError, trace_chain
 #   scan-enable  a flop in mid-chain has its scan enable held low, so the
 #                chain traces but does not shift
 #   float-port   an output port loses its driver and floats
+#   gate-enable  the clock gate of the first SRAM, by name, is held open:
+#                its enable is tied high instead of the SRAM's ce_in net
 
 
 def instance_span(text, name):
@@ -43,11 +46,30 @@ def middle_flop(args):
     return members[len(members) // 2]
 
 
+def first_sram_gate(text):
+    netlist = netlist_of_text(text)
+    macros = sorted(name for name, master in netlist.masters.items() if master.startswith("fakeram"))
+    if not macros:
+        raise NetlistError("no SRAM in the netlist")
+    clock = netlist.net_of(macros[0], "clk")
+    for instance, pins in netlist.pins.items():
+        if pins.get("GCLK") is not None and netlist.root(pins["GCLK"]) == clock:
+            return macros[0], instance
+    raise NetlistError(f"no clock gate drives the clock of {macros[0]}")
+
+
+def netlist_of_text(text):
+    with tempfile.NamedTemporaryFile("w", suffix=".v") as handle:
+        handle.write(text)
+        handle.flush()
+        return Netlist(handle.name, {})
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a netlist with one known fault")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--fault", required=True, choices=["scan-in", "scan-enable", "float-port"])
+    parser.add_argument("--fault", required=True, choices=["scan-in", "scan-enable", "float-port", "gate-enable"])
     parser.add_argument("--models", help="folder of the kit's standard-cell Verilog, for chain faults")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--chain", type=int, default=3)
@@ -63,6 +85,10 @@ def main():
             text = re.sub(r"\.(Y|QN?)\s*\(\s*" + re.escape(args.port) + r"\s*\)",
                           lambda match: f".{match.group(1)}()", text)
             where = f"port {args.port}"
+        elif args.fault == "gate-enable":
+            macro, gate = first_sram_gate(text)
+            text = reconnect(text, gate, "ENA", "1'b1")
+            where = f"ENA of {gate}, the clock gate of {macro}"
         else:
             if not args.models:
                 raise NetlistError("chain faults need --models")

@@ -39,12 +39,36 @@ proc branch_source {net} {
 # Left on, the tree builder gives the SRAMs a tree of their own that runs
 # ahead of the registers'. They rejoin the register tree once it stands,
 # on a leaf of the same branch, so that a free clock stays free.
+#
+# An SRAM whose clock pin a clock gate drives alone keeps that gate: the
+# gate's clock input comes off the tree instead, and the gate later takes
+# the place of the SRAM's tap buffer.
+proc sram_clock_gate_of {pin} {
+    set net [$pin getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
-        lappend sram_clocks $pin [branch_source [$pin getNet]]
-        $pin disconnect
+        set gate [sram_clock_gate_of $pin]
+        if {$gate eq ""} {
+            lappend sram_clocks $pin [branch_source [$pin getNet]] ""
+            $pin disconnect
+        } else {
+            set gate_clock [$gate findITerm CLK]
+            lappend sram_clocks $pin [branch_source [$gate_clock getNet]] $gate
+            $gate_clock disconnect
+        }
     }
 }
 
@@ -85,7 +109,7 @@ foreach net [$block getNets] {
 # registers late.
 set db [ord::get_db]
 set sram_index 0
-foreach {pin root} $sram_clocks {
+foreach {pin root gate} $sram_clocks {
     lassign [[$pin getInst] getLocation] macro_x macro_y
     set best ""
     set best_distance inf
@@ -119,6 +143,33 @@ foreach {pin root} $sram_clocks {
         set tap [[$parent findITerm A] getNet]
     }
 
+    if {$gate ne ""} {
+        # The SRAM's clock gate takes the buffer's place on the tap, in the
+        # buffer's drive strength, beside the SRAM's clock pin, where the
+        # detailed placement legalizes it.
+        if {![info exists sram_clock_gate]} {
+            error "cts: [$gate getName] gates an SRAM clock, and the settings name no gate cell"
+        }
+        $gate swapMaster [$db findMaster $sram_clock_gate]
+        [$gate findITerm CLK] connect $tap
+        [$pin getNet] setSigType CLOCK
+        # The pins lie on one side edge of the SRAM, the left or, mirrored,
+        # the right.
+        set box [$pin getBBox]
+        set macro_box [[$pin getInst] getBBox]
+        set gate_width [[$gate getMaster] getWidth]
+        if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+            set gate_x [expr {[$macro_box xMin] - [dbu $macro_halo] - $gate_width}]
+        } else {
+            set gate_x [expr {[$macro_box xMax] + [dbu $macro_halo]}]
+        }
+        set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        $gate setLocation $gate_x $gate_y
+        $gate setPlacementStatus PLACED
+        incr sram_index
+        continue
+    }
+
     set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] sram_clock_buffer_$sram_index]
     set leaf [odb::dbNet_create $block sram_clock_$sram_index]
     $leaf setSigType CLOCK
@@ -146,6 +197,7 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_sram_gate_enables
 detailed_placement
 check_placement
 elapsed "repair"

@@ -178,6 +178,7 @@ if {$hold_left} {
     repair_timing -hold -hold_margin $hold_margin
     elapsed "repair_timing -hold"
 }
+join_sram_gate_enables
 
 #------------------------------------------------------------------------------
 # Change list

@@ -23,6 +23,7 @@ elapsed "global route"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_sram_gate_enables
 
 global_route -start_incremental
 detailed_placement

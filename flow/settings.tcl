@@ -334,3 +334,68 @@ proc is_scan_flop {master_name} {
 proc is_flop {master_name} {
     return [regexp {^(DFF|SDF)} $master_name]
 }
+
+# Nets up a buffer chain from a net: the net, the net on its driving
+# buffer's input, and so on
+proc buffer_ancestry {net} {
+    set chain [list $net]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return $chain
+        }
+        set net [[$driver findITerm A] getNet]
+        lappend chain $net
+    }
+}
+
+# An SRAM's clock gate is enabled by the net on the SRAM's ce_in. A repair
+# that buffers one of the two pins, for hold at the SRAM, splits that net;
+# the other pin then joins the buffered net, further down the chain, so the
+# gate and the SRAM see one enable again. A layout without SRAM clock gates
+# is left as it is.
+proc join_sram_gate_enables {} {
+    set joined 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set clock_net [[$inst findITerm clk] getNet]
+        if {$clock_net eq "NULL"} {
+            continue
+        }
+        set gate ""
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq ""} {
+            continue
+        }
+        set ce_pin [$inst findITerm ce_in]
+        set enable_pin [$gate findITerm ENA]
+        set ce_net [$ce_pin getNet]
+        set enable_net [$enable_pin getNet]
+        if {$ce_net eq $enable_net} {
+            continue
+        }
+        if {[lsearch -exact [buffer_ancestry $ce_net] $enable_net] >= 0} {
+            $enable_pin disconnect
+            $enable_pin connect $ce_net
+        } elseif {[lsearch -exact [buffer_ancestry $enable_net] $ce_net] >= 0} {
+            $ce_pin disconnect
+            $ce_pin connect $enable_net
+        } else {
+            error "[$gate getName]: enable [$enable_net getName] and ce_in [$ce_net getName] of\
+                   [$inst getName] share no buffer chain"
+        }
+        incr joined
+    }
+    puts "join_sram_gate_enables: $joined SRAM clock gates joined to their SRAM's ce_in net"
+}
