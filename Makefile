@@ -1151,9 +1151,27 @@ lowpower-port-hold: lowpower-final
 lowpower-equivalence: lowpower-final
 	@$(LP_MAKE) equivalence NETLIST=$(LP_FINAL).v
 
+# Clock arrival and slew at each SRAM's clock pin, at SS, TT and FF, one
+# corner a session, in release 1.4's final layout (make eco2 builds it) and in
+# release 1.5's
+# $(call sram_clocks,FINAL_BASE,FOLDER)
+sram_clocks = mkdir -p $(2); \
+              for corner in SS:slow TT:typical FF:fast; do \
+                  CHECK_DEF=$(1).def CHECK_SPEF=$(1).$${corner\#*:}.spef CHECK_CORNER=$${corner%:*} \
+                  CHECK_REPORT=$(2)/sram_clocks.$${corner%:*}.rpt \
+                  openroad -no_init -exit checks/sram_clocks.tcl > $(2)/sram_clocks.$${corner%:*}.log 2>&1 \
+                  || { tail -20 $(2)/sram_clocks.$${corner%:*}.log; exit 1; }; \
+              done
+
+lowpower-sram-clocks: lowpower-final
+	@$(call sram_clocks,$(ECO2_BUILD)/final/$(DESIGN_TOP),$(LP_BUILD)/clocks/release14)
+	@$(call sram_clocks,$(LP_FINAL),$(LP_BUILD)/clocks/release15)
+	python3 checks/sram_clock_table.py --before $(LP_BUILD)/clocks/release14 --after $(LP_BUILD)/clocks/release15 \
+	    --output $(LP_BUILD)/clocks/sram_clocks.rst
+
 lowpower-picture: lowpower-route
 	@$(LP_MAKE) spare-picture
 
 .PHONY: lowpower-src lowpower-synth lowpower-place lowpower-route lowpower-final lowpower-views \
         lowpower-layout-checks lowpower-enable-check lowpower-enable-check-fails lowpower-checks \
-        lowpower-port-hold lowpower-equivalence lowpower-picture
+        lowpower-port-hold lowpower-equivalence lowpower-sram-clocks lowpower-picture

@@ -435,12 +435,20 @@ class Netlist:
 
 
 def check_macro_clocks(design, library, findings):
-    """Every SRAM takes the free core clock, through the tree's buffers only."""
+    """Every SRAM takes the core clock through the tree's buffers and at most
+    a clock gate of its own, one that drives the SRAM's clock pin alone
+    (release 1.5); no other gate or logic lies on the way."""
     netlist = Netlist(design, library)
     for name, component in sorted(design.components.items()):
         if library.classes.get(component["master"]) != "BLOCK":
             continue
-        source = netlist.branch_source(netlist.pin_net.get((name, "clk")))
+        clock_net = netlist.pin_net.get((name, "clk"))
+        source = netlist.branch_source(clock_net)
+        if source and source != "clk" and netlist.master(source).startswith("ICG"):
+            own = (netlist.driver.get(clock_net) == (source, "GCLK")
+                   and netlist.loads.get(clock_net) == [(name, "clk")])
+            findings.check(own, "clock gate %s of %s drives more than the SRAM's clock pin" % (source, name))
+            source = netlist.branch_source(netlist.pin_net.get((source, "CLK")))
         findings.check(source == "clk", "clock of %s comes from %s, not the clk port" % (name, source))
 
 

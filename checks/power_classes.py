@@ -66,18 +66,25 @@ class Run:
             raise ReadError(f"{table} lacks its columns")
         self.instances = {unescape(row["instance"]): (row["cell"], float(row["total_w"]) * 1e3,
                                                       float(row["leakage_w"]) * 1e3) for row in rows}
-        figures = json.loads(report.read_text())
+        figures = json.loads(report.read_text()).get("figures", {})
         if "power_mw" not in figures or "workload_energy_nj" not in figures:
             raise ReadError(f"{report} lacks power_mw or workload_energy_nj")
         self.power_mw = float(figures["power_mw"])
         self.energy_nj = float(figures["workload_energy_nj"])
+        # One line a pin or port, then the block that applies them
         self.activity = {}
+        trailer = False
         with open(activity) as handle:
             for number, line in enumerate(handle, 1):
+                if line.startswith("foreach {objects setter}"):
+                    trailer = True
+                    break
                 match = ACTIVITY.match(line.strip())
                 if not match:
                     raise ReadError(f"{activity}:{number} unread line: {line.strip()[:100]}")
                 self.activity[unescape(match.group(1))] = (float(match.group(2)), float(match.group(3)))
+        if not trailer or not self.activity:
+            raise ReadError(f"{activity} is cut short")
 
     def classes(self):
         power = defaultdict(float)
@@ -207,10 +214,15 @@ def main():
     rows = []
     for name, (cell, share, total) in sorted(after.gates().items()):
         registers, group_power = groups.get(name, (None, None))
-        rows.append((f"``{name}``", cell.replace("_ASAP7_75t_L", ""), f"{100 * share:.2f}",
+        if registers == 0 and name.endswith("u_macro_clock_gate.u_cell"):
+            registers = "SRAM"
+        rows.append((f"``{name}``", re.sub(r"_ASAP7_75t_\w+$", "", cell), f"{100 * share:.2f}",
                      "-" if registers is None else str(registers),
                      "-" if group_power is None else f"{group_power:.3f}"))
     out.append(table(["Clock gate", "Cell", "Edges %", "Registers", "Group mW"], rows, [62, 6, 7, 9, 8]))
+    out.append("")
+    out.append("Edges % is the share of the gate's input clock edges that reach its output. Registers are the")
+    out.append("flip-flops behind the gate, through clock buffers, and Group mW their workload power.")
     out.append("")
 
     Path(args.output).write_text("\n".join(out))
