@@ -235,14 +235,13 @@ block uses over both legs, so the parent routes no signals across the block.
 
 The specification limits static IR drop to 3% of the supply on each rail.
 The block's analysis starts at its own M9 supply pins and takes each macro's
-power from the macro's typical Liberty view. On the workload of run 13
-(commit ``5a1eb80``) a rotary table draws about 3.9 mW in that view, every
-other macro draws power of the same order, and the 15 macros draw 72.4 mW of
-the block's 119.2 mW at TT. The specification's figures of 1.5 mW for each
-256x64 or 64x256 macro and 0.5 mW for each smaller one (13.5 mW in all) are
-used only for a macro whose Liberty view has no power. The worst drops of
-run 13 are given below. They rest on typical-only macro views and are
-estimates.
+power from the macro's typical Liberty view, and adds to each macro the
+specification's assumed power on top: 1.5 mW for each 256x64 or 64x256 macro
+and 0.5 mW for each smaller one, 13.5 mW in all. On the workload of run 13
+(commit ``5a1eb80``) each macro draws about 3.9 mW in its view, and the 15
+macros draw 72.4 mW of the block's 119.2 mW at TT, 58.9 mW from their views
+and 13.5 mW assumed. The worst drops of run 13 are given below. They rest on
+typical-only macro views and are estimates.
 
 =====  ==============  ==========================================
 Rail   Drop            Worst point
@@ -320,8 +319,9 @@ parent should treat them as estimates.
   and the parent's DRC and LVS see them as black boxes.
 * The kit has one extraction model, so the three SPEF files hold the same
   parasitics.
-* The macro powers come from the macros' typical Liberty views, so every
-  power total that includes the macros and every IR drop is an estimate.
+* The macro powers come from the macros' typical Liberty views, with the
+  specification's assumed power added to each macro on top, so every power
+  total that includes the macros and every IR drop is an estimate.
 * The timing models cover mode ``func``. Mode ``shift`` is covered by its
   constraints only.
 

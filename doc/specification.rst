@@ -419,9 +419,9 @@ Macro                Count  Use                          Access pattern         
 ===================  =====  ===========================  ====================================  ==========================================
 
 The sizes below are those of the kit LEF. The assumed power is the
-specification's figure for IR analysis (1.5 mW for each 256x64 or 64x256
-macro and 0.5 mW for each smaller one), which the locked limits hold as a
-table of macro powers.
+specification's figure for power and IR analysis (1.5 mW for each 256x64 or
+64x256 macro and 0.5 mW for each smaller one), which the locked limits hold
+as a table of macro powers.
 
 ===================  ===============  ==========  =============
 Macro                Size (um)        Area (um2)  Assumed power
@@ -434,13 +434,15 @@ Macro                Size (um)        Area (um2)  Assumed power
 ===================  ===============  ==========  =============
 
 The 15 macros cover 7,365 um2, and the assumption gives them 13.5 mW (six at
-1.5 mW and nine at 0.5 mW). The sign-off's power and IR analysis use the
-assumed power only for a macro whose Liberty view has no power. Every kit
-macro has power in its typical view, so the analysis takes each macro's power
-from that view instead. On the workload of run 13 (commit ``5a1eb80``) a
-rotary table draws about 3.9 mW, every other macro draws power of the same
-order, and the 15 macros draw 72.4 mW of the block's 119.2 mW at TT. These powers are
-estimates.
+1.5 mW and nine at 0.5 mW). The sign-off's power and IR analyses add the
+assumed power to each macro instance on top of the power of its typical
+Liberty view: every kit macro has power in that view, and the assumed figure
+is counted as well. The power by instance of a sign-off run therefore sums to
+the block's power less 13.5 mW. On the workload of run 13 (commit
+``5a1eb80``) each macro's view gives about 3.9 mW, a rotary table about
+4.4 mW with its assumed 0.5 mW, and the 15 macros draw 72.4 mW of the
+block's 119.2 mW at TT: 58.9 mW from their views, 1.9 mW of it leakage, and
+13.5 mW assumed. These powers are estimates.
 
 Every macro has only a typical Liberty view. Their timing is therefore an
 estimate, and the constraints derate it by 10% in both directions, twice the

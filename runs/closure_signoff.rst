@@ -51,7 +51,9 @@ drain::
     drop/VSS 2.7857 % (at most 3), 19.5 mV at u_rope_tables.u_scale_0.u_macro
 
 These six small macros sit on the south edge, and the sign-off analysis gives
-each about 3.9 mW from its typical Liberty view, as much as a large macro.
+each about 4.4 mW: 3.9 mW from its typical Liberty view, as much as a large
+macro's view, and the 0.5 mW of the specification's assumed power, which it
+adds on top.
 Their supply pins are M4 bars, which the core grid crossed only with its M5
 straps. The current then reached M9 over the core's thin M6 straps (1.32 ohm
 per um) to an M9 crossing about 5 um away, through single via stacks. The
