@@ -1140,9 +1140,22 @@ lowpower-enable-check-fails: lowpower-final
 	@$(call expect_failure,$(LP_BUILD)/faults/gate_enable.log,FAIL .*enable, \
 	    $(call gate_enable_check,$(LP_BUILD)/faults/gate_enable.v,$(LP_BUILD)/faults/gate_enable.rpt))
 
+# Input ports in the same-cycle cone of each clock gate's enable, a report;
+# on a netlist with one SRAM gate's enable on wgt_valid it must name the port.
+gate_enable_ports = python3 checks/gate_enable_ports.py --netlist $(1) --models $(CELL_MODEL_DIR) --report $(2)
+
+lowpower-enable-ports: lowpower-final
+	$(call gate_enable_ports,$(LP_FINAL).v,$(LP_BUILD)/final/gate_enable_ports.rpt)
+	@mkdir -p $(LP_BUILD)/faults
+	python3 checks/netlist_break.py --netlist $(LP_FINAL).v --fault gate-port --port wgt_valid \
+	    --output $(LP_BUILD)/faults/gate_port.v
+	$(call gate_enable_ports,$(LP_BUILD)/faults/gate_port.v,$(LP_BUILD)/faults/gate_enable_ports.rpt)
+	grep -q "u_macro_clock_gate.u_cell .*wgt_valid" $(LP_BUILD)/faults/gate_enable_ports.rpt \
+	    || { echo "gate_enable_ports: the enable on wgt_valid was not found"; exit 1; }
+
 lowpower-checks: lowpower-views
 	@$(LP_MAKE) check-placed check-routed spare-check clock-tree scan-sim reset-x-sim handoff hold-buffers
-	@$(MAKE) --no-print-directory lowpower-enable-check lowpower-enable-check-fails
+	@$(MAKE) --no-print-directory lowpower-enable-check lowpower-enable-check-fails lowpower-enable-ports
 
 lowpower-port-hold: lowpower-final
 	@$(LP_MAKE) port-hold
@@ -1173,5 +1186,5 @@ lowpower-picture: lowpower-route
 	@$(LP_MAKE) spare-picture
 
 .PHONY: lowpower-src lowpower-synth lowpower-place lowpower-route lowpower-final lowpower-views \
-        lowpower-layout-checks lowpower-enable-check lowpower-enable-check-fails lowpower-checks \
+        lowpower-layout-checks lowpower-enable-check lowpower-enable-check-fails lowpower-enable-ports lowpower-checks \
         lowpower-port-hold lowpower-equivalence lowpower-sram-clocks lowpower-picture

@@ -20,6 +20,7 @@ from scan_shift import Netlist, NetlistError, trace_chain
 #   float-port   an output port loses its driver and floats
 #   gate-enable  the clock gate of the first SRAM, by name, is held open:
 #                its enable is tied high instead of the SRAM's ce_in net
+#   gate-port    the same gate's enable is taken from the input port --port
 
 
 def instance_span(text, name):
@@ -69,7 +70,7 @@ def main():
     parser = argparse.ArgumentParser(description="Copy a netlist with one known fault")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--fault", required=True, choices=["scan-in", "scan-enable", "float-port", "gate-enable"])
+    parser.add_argument("--fault", required=True, choices=["scan-in", "scan-enable", "float-port", "gate-enable", "gate-port"])
     parser.add_argument("--models", help="folder of the kit's standard-cell Verilog, for chain faults")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--chain", type=int, default=3)
@@ -89,6 +90,10 @@ def main():
             macro, gate = first_sram_gate(text)
             text = reconnect(text, gate, "ENA", "1'b1")
             where = f"ENA of {gate}, the clock gate of {macro}"
+        elif args.fault == "gate-port":
+            macro, gate = first_sram_gate(text)
+            text = reconnect(text, gate, "ENA", args.port)
+            where = f"ENA of {gate}, the clock gate of {macro}, on port {args.port}"
         else:
             if not args.models:
                 raise NetlistError("chain faults need --models")
