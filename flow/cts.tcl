@@ -109,8 +109,15 @@ foreach net [$block getNets] {
 # registers late.
 set db [ord::get_db]
 set sram_index 0
+set gated_taps {}
 foreach {pin root gate} $sram_clocks {
     lassign [[$pin getInst] getLocation] macro_x macro_y
+    if {$gate ne ""} {
+        # A gated SRAM's leaf is the one nearest to its clock pin.
+        set pin_box [$pin getBBox]
+        set macro_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set macro_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
     set best ""
     set best_distance inf
     foreach {net driver} $leaves {
@@ -145,27 +152,20 @@ foreach {pin root gate} $sram_clocks {
 
     if {$gate ne ""} {
         # The SRAM's clock gate takes the buffer's place on the tap, in the
-        # buffer's drive strength, beside the SRAM's clock pin, where the
-        # detailed placement legalizes it.
+        # buffer's drive strength and at its spot, beside the leaf nearest
+        # to the SRAM's clock pin, and drives the wire to the pin. The tap is
+        # a trunk of the tree: placed at the pin instead, the gates hung up
+        # to 124 um of wire on their taps, and 815 registers below one tap
+        # came 40 ps late (run 39).
         if {![info exists sram_clock_gate]} {
             error "cts: [$gate getName] gates an SRAM clock, and the settings name no gate cell"
         }
         $gate swapMaster [$db findMaster $sram_clock_gate]
         [$gate findITerm CLK] connect $tap
         [$pin getNet] setSigType CLOCK
-        # The pins lie on one side edge of the SRAM, the left or, mirrored,
-        # the right.
-        set box [$pin getBBox]
-        set macro_box [[$pin getInst] getBBox]
-        set gate_width [[$gate getMaster] getWidth]
-        if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
-            set gate_x [expr {[$macro_box xMin] - [dbu $macro_halo] - $gate_width}]
-        } else {
-            set gate_x [expr {[$macro_box xMax] + [dbu $macro_halo]}]
-        }
-        set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        $gate setLocation $gate_x $gate_y
+        $gate setLocation {*}[$best getLocation]
         $gate setPlacementStatus PLACED
+        lappend gated_taps $tap
         incr sram_index
         continue
     }
@@ -179,6 +179,23 @@ foreach {pin root gate} $sram_clocks {
     $buffer setLocation {*}[$best getLocation]
     $buffer setPlacementStatus PLACED
     incr sram_index
+}
+# A tap that takes SRAM gates carries their clock pins and wires on a trunk
+# of the tree, which the tree builder did not see: with six gates on one
+# BUFx6f tap, the 815 registers below it came 25 ps late (run 40). Its
+# driver is sized one step up the tree's buffer list, once for each tap.
+foreach tap [lsort -unique $gated_taps] {
+    foreach iterm [$tap getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set step [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+        if {$step >= 0 && $step + 1 < [llength $clock_buffers]} {
+            $driver swapMaster [$db findMaster [lindex $clock_buffers [expr {$step + 1}]]]
+            puts "cts: [$driver getName] sized up to [lindex $clock_buffers [expr {$step + 1}]] for its SRAM gates"
+        }
+    }
 }
 global_connect
 elapsed "SRAM clocks"
