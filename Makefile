@@ -1182,8 +1182,14 @@ lowpower-sram-clocks: lowpower-final
 	python3 checks/sram_clock_table.py --before $(LP_BUILD)/clocks/release14 --after $(LP_BUILD)/clocks/release15 \
 	    --output $(LP_BUILD)/clocks/sram_clocks.rst
 
+# Routed layout with the SRAM clock gates and the pair offsets' gate marked
 lowpower-picture: lowpower-route
-	@$(LP_MAKE) spare-picture
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$1 == "-" && $$3 ~ /^ICG/ && ($$2 ~ /u_macro_clock_gate/ || $$2 ~ /u_pair_gate/) { print "inserted", $$2 }' \
+	    $(LP_BUILD)/eco/$(DESIGN_TOP).def > $(LP_BUILD)/eco/clock_gates.lst
+	PICTURE_DEF=$(LP_BUILD)/eco/$(DESIGN_TOP).def PICTURE_CHANGES=$(LP_BUILD)/eco/clock_gates.lst \
+	    PICTURE_MACRO_LEFS="$(MACRO_LEFS)" PICTURE_PNG=$(LP_BUILD)/eco/$(DESIGN_TOP).png \
+	    $(KLAYOUT) -b -r eco/picture.py
 
 .PHONY: lowpower-src lowpower-synth lowpower-place lowpower-route lowpower-final lowpower-views \
         lowpower-layout-checks lowpower-enable-check lowpower-enable-check-fails lowpower-enable-ports lowpower-checks \
