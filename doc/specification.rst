@@ -1133,3 +1133,158 @@ check reports the spares used and left, the reach of the groups that are
 still full and the free tracks around the groups. The reach bound of section
 17.3 is the grid's before any change, so after ECO 2 it is reported and not
 judged.
+
+19 Clock gating and release 1.5
+===============================
+
+Release 1.5 is release 1.4's function with the SRAM clocks and one idle
+register bank clock gated, laid out again at 709 ps from synthesis on, and
+replaces release 1.4 as the 1.41 GHz layout for new tape-outs once it is
+released. Every port and register value is release 1.4's, cycle for cycle,
+in both modes, so release 1.4's testbench (the locked bench with ECO 1's and
+ECO 2's patches) runs on it unchanged. The change is the patch
+``eco/clock_gating_rtl.patch``, applied on top of ECO 2's patches to a copy
+of the sources, so releases 1.0 to 1.4 stay as they are. The layout keeps
+release 1.3's outline, pins, pin order, pin layers, macro placement, spare
+grid and spare check, so later fixes stay metal-only. Its sign-off
+configuration is ``signoff/poteau_qkv_lowpower.toml`` with its own locked
+limits: release 1.3's, a workload energy of at most 5,100 nJ, and release
+1.4's ports, pins, pin order and outline kept as frozen. The second
+configuration ``signoff/poteau_qkv_lowpower_r14.toml`` proves the final
+netlist against release 1.4's synthesis (section 19.4).
+
+19.1 SRAM clock gates
+---------------------
+
+In release 1.4 the 15 SRAMs are clocked on every cycle, and the kit's views
+charge 1.345 pJ on every clock edge whether or not ``ce_in`` is high: 3.79 mW
+of each SRAM's 3.92 mW is the internal power of its clock pin. Release 1.5
+gives each SRAM wrapper a clock gate of its own, the clock-gate wrapper's
+kit cell, enabled by the SRAM's chip enable of that cycle, the same net as
+its ``ce_in``, which stays connected, and opened by ``scan_en`` during scan
+shift. An SRAM ignores an edge while ``ce_in`` is low, so gating changes no
+read, write or output. Read data is used only in the cycle after its read,
+and the bench's SRAM models make read data unknown after an edge with ``ce``
+low, so release 1.4's bench would show a use of read data that a gated clock
+would keep instead.
+
+The clock tree stage takes each SRAM's gate off the tree with its SRAM and
+puts it on the SRAM's early tap, two levels of the tree ahead of the leaf
+nearest to the SRAM's clock pin, in the place of release 1.4's tap buffer
+(BUFx4f). There it drives the SRAM's clock pin and its wire as the buffer
+did, so the stage sets it to ICGx4, whose delay and slew into that load
+match the buffer's; the wrapper's ICGx1 gives 96 ps and 195 ps at TT. A
+repair that buffers the SRAM's ``ce_in`` for hold splits the enable from
+``ce_in``; the stage then moves the gate's enable onto the buffered net, so
+that the gate and the SRAM see one net (``join_sram_gate_enables``, three
+SRAMs in run 41). A check reads the final netlist and fails unless each SRAM
+has one gate of drive 4 or more that drives its clock pin alone, with the
+SRAM's ``ce_in`` net as its enable (``make lowpower-enable-check``); it fails
+on a copy with one gate's enable tied high.
+
+Each tap that takes gates has its driver sized one step up the tree's
+buffer list, since the tree builder did not see the gates' pins and wires on
+its trunk: in run 40, six gates on one BUFx6f tap made the 815 registers
+below it 25 ps late.
+
+19.2 Register gate
+------------------
+
+The KV writer's pair offsets (768 registers, 1.35 mW in release 1.4) load in
+one cycle of two of a KV write, 64 times a layer. They take a gated clock
+whose gate is enabled by ``kv_wr_en`` with address bit 0 low, and their
+per-entry enables stay. The other register groups are left free: the lanes
+load on nearly every cycle of a pass, the weight intake's port register has
+no load enable and its distribution root loads in about 94% of cycles, its
+header slices and the lanes' shadows are gated already, and every other
+group draws under 0.3 mW (Poteau-QKV Design Review, L4).
+
+19.3 Gates and their shares on the workload
+-------------------------------------------
+
+The shares below are run 41's, read from the sign-off's activity of the
+workload run (74.3 us). An SRAM's enable share is the share of cycles with
+``ce_in`` high, and a gate's share is the share of its input clock edges that
+reach its output.
+
+================================  =====  =========================================  =======
+Gate, group                       Cell   Enable                                     Share
+================================  =====  =========================================  =======
+Activation half 0                 ICGx4  write or read of half 0                    11.97%
+Activation half 1                 ICGx4  write or read of half 1                    0%
+Scale bank 0 and bank 1           ICGx4  scale write or read of the bank            2.93% each
+Cosine and sine state tables      ICGx4  state read or write                        1.47% each
+Query half 0                      ICGx4  query write or read of half 0              0.49%
+Query half 1                      ICGx4  query write or read of half 1              0%
+KV staging half 0                 ICGx4  KV write or fetch of half 0                0.24%
+KV staging half 1                 ICGx4  KV write or fetch of half 1                0%
+Step tables, cosine and sine      ICGx4  step read or table write                   0.12% each
+Skid FIFO macros 0 and 1          ICGx4  FIFO write or read                         0.12% each
+Page table                        ICGx4  lookup or configuration access             under 0.01%
+Pair offsets, 768 registers       ICGx3  ``kv_wr_en`` with address bit 0 low        0.06%
+================================  =====  =========================================  =======
+
+The second halves of the three ping-pongs see no access on the workload
+(one vector, one layer). Summed over the 15 SRAMs the enables are high in
+0.22 of one SRAM's cycles. The layout sizes the register gate, as it sizes
+the nine gates of releases 1.0 to 1.4.
+
+None of the gates' enables has an input port in its cone in the same cycle:
+each is computed from registers, as the final netlist shows
+(``make lowpower-enable-ports``, which names the port on a copy with one
+gate's enable on ``wgt_valid``). The skid FIFO's write follows ``wgt_valid``
+through the registered ``port_valid``, the query read follows ``qry_ready``
+through the credit count, and the staging fetch follows the AXI4 channels
+through its pending counts, so no enable is a port path and none is computed
+a cycle early. Each gate's enable is timed by the sign-off as the gate's
+setup and hold check.
+
+19.4 Proofs
+-----------
+
+The final netlist is proven equal to the patched RTL's synthesis (sign-off
+``equiv``), to the patched RTL (sign-off ``rtl``) and, by the project's
+equivalence step, to the patched RTL again. The sign-off's equivalence with
+release 1.4's synthesis compares every SRAM input pin, the clock included,
+and folds a clock gate into an enable only for flip-flops, so its 15 SRAM
+clock points would differ in every cycle with no access. In that proof
+(``signoff/poteau_qkv_lowpower_r14.toml``, run with ``--only equiv``) the
+SRAM gates' enables are held at 1 as inserted logic, with the reason that an
+SRAM ignores an edge while its ``ce_in`` is low, and the enable check above
+shows that each gate's enable is its SRAM's ``ce_in`` net. The register gate
+is proven as an enable.
+
+19.5 Power
+----------
+
+The power by class below is release 1.4's in run 37 and release 1.5's in
+run 41, on the workload at TT. The SRAM class holds the SRAMs' views with
+their leakage, and the assumed SRAM power is the 13.5 mW that the sign-off
+adds to the SRAMs on top of their views (section 8). Both are estimates on
+the kit's typical-only views, which charge the clock pin on every edge: a
+compiled SRAM that stops its own clock while its enable is low would save
+less than the 56 mW below, while the tree and register savings stay.
+
+=============================  ============  ============  ==========
+Class, mW at TT                Release 1.4,  Release 1.5,  Change
+                               run 37        run 41
+=============================  ============  ============  ==========
+SRAM views, leakage inside     58.86         2.78          -56.08
+(of it leakage)                (1.93)        (1.93)
+Assumed SRAM power             13.50         13.50         0
+Registers                      23.24         22.03         -1.21
+Clock tree and gates           7.77          6.95          -0.82
+Hold buffers                   1.94          0.93          -1.01
+Other logic                    14.45         14.49         +0.04
+Total                          119.76        60.68         -59.09
+Workload energy                8,896 nJ      4,507 nJ      -4,389 nJ
+=============================  ============  ============  ==========
+
+The SRAM gates remove 56.1 mW, the internal power of the SRAM clock pins in
+the cycles without an access. The pair offsets' registers fall from
+1.35 mW to 0.003 mW, and the registers as a class by 1.2 mW. The tree loses
+the 15 tap buffers and gains the gates. Release 1.5 needs 2,651 hold
+buffers against release 1.4's 4,589, since its SRAM clocks come 5 to 34 ps
+earlier at SS. The energy of 4,507 nJ lies 593 nJ under the bar of
+5,100 nJ. The tables of ``runs/lowpower.rst`` give each SRAM's and each
+gate's figures.

@@ -59,6 +59,21 @@ poteau_qkv_eco2,setup_slack_ns,0.022975
 poteau_qkv_eco2,synth_cells,53885
 poteau_qkv_eco2,timed_endpoints,54830
 poteau_qkv_eco2,wire_length_um,396690
+poteau_qkv_lowpower,bench_lanes,64
+poteau_qkv_lowpower,bench_layer_cycles,98792
+poteau_qkv_lowpower,cell_area_um2,9877.41
+poteau_qkv_lowpower,core_area_um2,31942.4
+poteau_qkv_lowpower,die_area_um2,32741
+poteau_qkv_lowpower,excepted_endpoints,0
+poteau_qkv_lowpower,exceptions,2
+poteau_qkv_lowpower,hold_slack_ns,0.007035
+poteau_qkv_lowpower,layer_cycles_at_64_lanes,98792
+poteau_qkv_lowpower,period_ns,0.709
+poteau_qkv_lowpower,power_mw,60.6755
+poteau_qkv_lowpower,setup_slack_ns,0.027459
+poteau_qkv_lowpower,synth_cells,53795
+poteau_qkv_lowpower,timed_endpoints,54868
+poteau_qkv_lowpower,wire_length_um,395976
 poteau_qkv_spares,bench_lanes,64
 poteau_qkv_spares,bench_layer_cycles,98792
 poteau_qkv_spares,cell_area_um2,10039.6
