@@ -1126,19 +1126,24 @@ lowpower-layout-checks: lowpower-route
 	@$(LP_MAKE) check-placed check-routed spare-check
 
 # Each SRAM's clock gate is enabled by the net on the SRAM's ce_in, one gate
-# to an SRAM
-gate_enable_check = python3 checks/gate_enable_check.py --netlist $(1) --report $(2)
+# to an SRAM, and every spare register is on an ungated branch
+gate_enable_check = python3 checks/gate_enable_check.py --netlist $(1) --report $(2) --spares
 
 lowpower-enable-check: lowpower-final
 	$(call gate_enable_check,$(LP_FINAL).v,$(LP_BUILD)/final/gate_enable.rpt)
 
-# The check must fail on a netlist in which one gate's enable is another net.
+# The check must fail on a netlist in which one gate's enable is another net,
+# and on one in which a spare register is clocked by a gate.
 lowpower-enable-check-fails: lowpower-final
 	@mkdir -p $(LP_BUILD)/faults
 	python3 checks/netlist_break.py --netlist $(LP_FINAL).v --fault gate-enable \
 	    --output $(LP_BUILD)/faults/gate_enable.v
 	@$(call expect_failure,$(LP_BUILD)/faults/gate_enable.log,FAIL .*enable, \
 	    $(call gate_enable_check,$(LP_BUILD)/faults/gate_enable.v,$(LP_BUILD)/faults/gate_enable.rpt))
+	python3 checks/netlist_break.py --netlist $(LP_FINAL).v --fault spare-gated \
+	    --output $(LP_BUILD)/faults/spare_gated.v
+	@$(call expect_failure,$(LP_BUILD)/faults/spare_gated.log,FAIL spare register .* takes its clock from, \
+	    $(call gate_enable_check,$(LP_BUILD)/faults/spare_gated.v,$(LP_BUILD)/faults/spare_gated.rpt))
 
 # Input ports in the same-cycle cone of each clock gate's enable, a report;
 # on a netlist with one SRAM gate's enable on wgt_valid it must name the port.

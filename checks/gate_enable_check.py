@@ -9,7 +9,10 @@
 # the final netlist and fails unless, for every SRAM:
 #   - one clock gate drives the SRAM's clock pin, and nothing else;
 #   - the gate's enable and the SRAM's ce_in are one net;
-#   - the gate is of drive 4 or more, the tap buffer's strength.
+#   - the gate is of drive 4 or more, the tap buffer's strength;
+# and, with --spares, unless every spare register (spare_*) takes its clock
+# from a clock port through buffers and inverters alone, on an ungated
+# branch, so that a later metal-only fix can use it in any cycle.
 # It also fails on a netlist it cannot read, or with another SRAM count.
 
 import argparse
@@ -21,6 +24,7 @@ from pathlib import Path
 from scan_shift import Netlist, NetlistError
 
 MACRO      = re.compile(r"^fakeram")
+BUFFER     = re.compile(r"^(BUF|INV|CKINV|HB)\w*_ASAP7_75t_[A-Z]+$")
 CLOCK_GATE = re.compile(r"^ICGx(\d+)(p\d+)?(DC)?_ASAP7_75t_[A-Z]+$")
 
 
@@ -73,17 +77,52 @@ def check(netlist, macros_expected, min_drive):
     return rows, findings
 
 
+def check_spares(netlist):
+    findings = []
+    drivers = {}
+    for instance, pins in netlist.pins.items():
+        for pin, net in pins.items():
+            if pin in ("Y", "GCLK", "Q", "QN"):
+                drivers[netlist.root(net)] = instance
+    counts = defaultdict(int)
+    for name, master in sorted(netlist.masters.items()):
+        if not (name.startswith("spare_") and master.startswith("SDF")):
+            continue
+        net = netlist.net_of(name, "CLK")
+        source = None
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                source = net
+                break
+            if not BUFFER.match(netlist.masters[driver]):
+                findings.append(f"spare register {name} takes its clock from {driver} "
+                                f"({netlist.masters[driver]}), not through buffers from a port")
+                break
+            net = netlist.net_of(driver, "A")
+        if source is not None:
+            counts[source] += 1
+    if not counts and not findings:
+        findings.append("no spare register found")
+    return dict(counts), findings
+
+
 def main():
     parser = argparse.ArgumentParser(description="Each SRAM's clock gate is enabled by the SRAM's ce_in net")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--macros", type=int, default=15)
     parser.add_argument("--min-drive", type=int, default=4)
+    parser.add_argument("--spares", action="store_true", help="also check the spare registers' clocks")
     args = parser.parse_args()
 
     try:
         netlist = Netlist(args.netlist, {})
         rows, findings = check(netlist, args.macros, args.min_drive)
+        spare_counts = {}
+        if args.spares:
+            spare_counts, spare_findings = check_spares(netlist)
+            findings += spare_findings
     except (NetlistError, OSError, KeyError) as error:
         print(f"gate_enable_check: FAIL {error}")
         return 1
@@ -92,6 +131,8 @@ def main():
              f"{'sram':56} {'gate':64} {'cell':22} {'ce_in net':40} {'gate enable net':40} status"]
     for row in rows:
         lines.append("%-56s %-64s %-22s %-40s %-40s %s" % row)
+    for source, count in sorted(spare_counts.items()):
+        lines.append(f"spare registers on the ungated {source} tree: {count}")
     for finding in findings:
         lines.append(f"FAIL {finding}")
     verdict = "FAIL" if findings else "PASS"

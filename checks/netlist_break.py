@@ -21,6 +21,8 @@ from scan_shift import Netlist, NetlistError, trace_chain
 #   gate-enable  the clock gate of the first SRAM, by name, is held open:
 #                its enable is tied high instead of the SRAM's ce_in net
 #   gate-port    the same gate's enable is taken from the input port --port
+#   spare-gated  the first spare register, by name, takes its clock from the
+#                same gate's output
 
 
 def instance_span(text, name):
@@ -70,7 +72,7 @@ def main():
     parser = argparse.ArgumentParser(description="Copy a netlist with one known fault")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--fault", required=True, choices=["scan-in", "scan-enable", "float-port", "gate-enable", "gate-port"])
+    parser.add_argument("--fault", required=True, choices=["scan-in", "scan-enable", "float-port", "gate-enable", "gate-port", "spare-gated"])
     parser.add_argument("--models", help="folder of the kit's standard-cell Verilog, for chain faults")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--chain", type=int, default=3)
@@ -90,6 +92,13 @@ def main():
             macro, gate = first_sram_gate(text)
             text = reconnect(text, gate, "ENA", "1'b1")
             where = f"ENA of {gate}, the clock gate of {macro}"
+        elif args.fault == "spare-gated":
+            macro, gate = first_sram_gate(text)
+            netlist = netlist_of_text(text)
+            spare = sorted(name for name, master in netlist.masters.items()
+                           if name.startswith("spare_") and master.startswith("SDF"))[0]
+            text = reconnect(text, spare, "CLK", netlist.pins[gate]["GCLK"])
+            where = f"CLK of {spare} on the output of {gate}"
         elif args.fault == "gate-port":
             macro, gate = first_sram_gate(text)
             text = reconnect(text, gate, "ENA", args.port)
