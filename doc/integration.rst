@@ -576,3 +576,34 @@ the pins moved and the nets changed, and ``build/eco2/patch/def_compare.rpt``
 the nets that differ from release 1.3's DEF, all on that list. A later
 metal-only change starts from release 1.4's final DEF and takes the spares
 that the spare check (``make eco2-checks``) reports as left.
+
+13 Release 1.5: clock gating
+============================
+
+Release 1.5 is release 1.4's function with each SRAM's clock gated by its
+own chip enable and the KV writer's pair offsets clock gated (Poteau-QKV
+Block Specification, section 19), laid out again with release 1.3's
+outline, pins, pin order, pin layers, macro placement and spare grid. Its
+abstract takes the same place in the parent as release 1.4's, and the
+register map, the ports and every port value are release 1.4's, cycle for
+cycle. ``make lowpower-views`` writes its files to ``build/lowpower/final``
+and ``build/lowpower/views``, with the names and contents of section 2. It
+replaces release 1.4 for new tape-outs once released.
+
+The parent sees no new pin and no new mode. The gates open during scan
+shift on ``scan_en``, and the eight chains keep their ports; the shift
+vectors of release 1.4 do not apply, since the layout and the chain order
+are new, and the chain report ``build/lowpower/place/scan_chains.rpt`` gives
+release 1.5's. On the workload the block draws 60.68 mW at TT against
+release 1.4's 119.76 mW (run 41 against run 37); the parent's power grid
+and IR budget may count on the lower figure only as an estimate on the
+kit's typical-only SRAM views, since a compiled SRAM that stops its own
+clock while its enable is low would save less. The static IR drop of the
+block alone is 2.19% on its worst rail, about as in release 1.4, because
+the sign-off's analysis adds each SRAM's assumed power on top of its view.
+
+A later metal-only change starts from release 1.5's final DEF and takes the
+spares that the spare check (``make lowpower-checks``) reports. Every spare
+register is on an ungated branch: the enable check traces each of the 122
+spare registers' clocks through buffers alone to the ``clk`` (118) or
+``cfg_clk`` (4) port.
