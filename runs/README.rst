@@ -52,6 +52,9 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 36     trial     ECO stage       +22.9    0        +6.7     0         0      n/a       ``eco2.rst``
 37     trial     sign-off PASS   +22.9    0        +6.7     0         0      10,040    ``eco2.rst``
 38     6781a4c   release PASS    +22.9    0        +6.7     0         0      10,040    ``eco2.rst``
+39     trial     sign-off        +7.2     0        +6.6     0         0      9,976     ``lowpower.rst``
+40     trial     ECO stage       +19.8    0        +7.6     0         0      n/a       ``lowpower.rst``
+41     trial     sign-off PASS   +20.3    0        +7.1     0         0      9,877     ``lowpower.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -141,3 +144,12 @@ gave SIGNOFF PASS with nothing open in 35 minutes (30 checks). The release
 run of ``signoff/poteau_qkv.toml`` was still under way when the session
 ended, and those of ECO 1 and the grade were not started; all three passed
 the release bars in run 35 on the same layouts, byte for byte.
+
+Runs 39 to 41 are those of release 1.5, in ``build/lowpower`` on the working
+tree, at 8 threads. Run 39 was judged with every sign-off check and failed
+only the record check, which had no row yet; its table row gives the ECO
+stage's figures of its second build, after the enable joins. Run 40 was a
+layout alone, judged at the ECO stage and by the own clock tree check. Run
+41 is a whole sign-off of ``signoff/poteau_qkv_lowpower.toml`` with
+``--record`` (``runs/lowpower.rst``). Its figures in the table are the ECO
+stage's; the sign-off read +27.5 ps setup and +7.0 ps hold.
