@@ -180,11 +180,16 @@ Scan chains, registers each            8, 1,618 to 1,619      8, 1,618 to 1,619
   a gate), and the
   enable cone report (no input port; the port found on its bad input).
 - ``make lowpower-equivalence``: the project's equivalence step proved the
-  final netlist equal to the patched RTL (on run 39's layout; the release
-  run repeats it on run 41's).
-- ``signoff/poteau_qkv_lowpower_r14.toml --only equiv``: passed on the
-  floorplan netlist and on run 39's final netlist; the release run repeats
-  it on run 41's.
+  final netlist equal to the patched RTL, on run 39's and on run 41's
+  layout (EQUIVALENT, registers free).
+- ``signoff/poteau_qkv_lowpower_r14.toml --only equiv``, the proof against
+  release 1.4's synthesis with the SRAM gates held open: passed on the
+  floorplan netlist right after the first synthesis, and on the final
+  netlists of runs 39 and 41. On run 41's::
+
+      PASS  equiv        6 of 6 items passed, 70 s
+              note: compared only with scan_en = 0, *u_macro_clock_gate.u_cell/ENA = 1
+      SIGNOFF PARTIAL poteau_qkv_lowpower_r14 (not signed off): 1 passed; not run: ...
 - Releases 1.0 and 1.3 rebuilt from the final flow scripts in scratch build
   folders to the DEFs of run 33 (``62441421...`` and ``9394ff47...``).
 - CI was not run here in full. Its new steps were run one by one on this
