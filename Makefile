@@ -1158,9 +1158,29 @@ lowpower-enable-ports: lowpower-final
 	grep -q "u_macro_clock_gate.u_cell .*wgt_valid" $(LP_BUILD)/faults/gate_enable_ports.rpt \
 	    || { echo "gate_enable_ports: the enable on wgt_valid was not found"; exit 1; }
 
+# The four-state reset test on release 1.5's final netlist, with every clock
+# gate's output and enable sampled after each rising clk edge from the first
+# release of reset on; and on a copy with one SRAM gate's enable unknown,
+# which it must reject.
+LP_GATED_DIR  := $(LP_BUILD)/reset_gated
+lp_gated_sim   = python3 checks/gated_clock_monitor.py --netlist $(1) --output $(2)/gated_clock_x_tb.sv \
+                 && $(call sim_gates,gated_clock_x_tb,$(CELL_MODELS) $(LP_BUILD)/gates/kit_cells.v, \
+                    $(MACRO_MODELS) $(1) $(LP_SRC)/tests/reset/reset_x_tb.sv $(2)/gated_clock_x_tb.sv)
+
+lowpower-gated-x: lowpower-final
+	@$(LP_MAKE) $(LP_BUILD)/gates/kit_cells.v
+	@mkdir -p $(LP_GATED_DIR) $(LP_GATED_DIR)/fault
+	@$(call sim_check,$(LP_GATED_DIR)/final.log,GATED-X,$(call lp_gated_sim,$(LP_FINAL).v,$(LP_GATED_DIR)))
+	python3 checks/netlist_break.py --netlist $(LP_FINAL).v --fault gate-unknown \
+	    --output $(LP_GATED_DIR)/fault/$(DESIGN_TOP).v
+	@$(call expect_failure,$(LP_GATED_DIR)/fault/sim.log,GATED-X FAIL, \
+	    ( $(call sim_check,$(LP_GATED_DIR)/fault/final.log,GATED-X, \
+	        $(call lp_gated_sim,$(LP_GATED_DIR)/fault/$(DESIGN_TOP).v,$(LP_GATED_DIR)/fault)) ))
+
 lowpower-checks: lowpower-views
 	@$(LP_MAKE) check-placed check-routed spare-check clock-tree scan-sim reset-x-sim handoff hold-buffers
-	@$(MAKE) --no-print-directory lowpower-enable-check lowpower-enable-check-fails lowpower-enable-ports
+	@$(MAKE) --no-print-directory lowpower-enable-check lowpower-enable-check-fails lowpower-enable-ports \
+	    lowpower-gated-x
 
 lowpower-port-hold: lowpower-final
 	@$(LP_MAKE) port-hold
@@ -1197,5 +1217,6 @@ lowpower-picture: lowpower-route
 	    $(KLAYOUT) -b -r eco/picture.py
 
 .PHONY: lowpower-src lowpower-synth lowpower-place lowpower-route lowpower-final lowpower-views \
-        lowpower-layout-checks lowpower-enable-check lowpower-enable-check-fails lowpower-enable-ports lowpower-checks \
+        lowpower-layout-checks lowpower-enable-check lowpower-enable-check-fails lowpower-enable-ports \
+        lowpower-gated-x lowpower-checks \
         lowpower-port-hold lowpower-equivalence lowpower-sram-clocks lowpower-picture

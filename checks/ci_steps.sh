@@ -124,6 +124,7 @@ lowpower_steps() {
                                  --out build/signoff/ci-lp-early -j "$threads"
     step lp-enable-check     make lowpower-enable-check
     step lp-enable-fails     make lowpower-enable-check-fails
+    step lp-gated-known      make lowpower-gated-x THREADS="$threads"
     step lp-equivalence      make lowpower-equivalence THREADS="$threads"
 }
 

@@ -23,6 +23,7 @@ from scan_shift import Netlist, NetlistError, trace_chain
 #   gate-port    the same gate's enable is taken from the input port --port
 #   spare-gated  the first spare register, by name, takes its clock from the
 #                same gate's output
+#   gate-unknown the same gate's enable is an unknown constant
 
 
 def instance_span(text, name):
@@ -62,6 +63,8 @@ def first_sram_gate(text):
 
 
 def netlist_of_text(text):
+    # Block comments, such as a synthesized netlist's header, hold no cell.
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     with tempfile.NamedTemporaryFile("w", suffix=".v") as handle:
         handle.write(text)
         handle.flush()
@@ -72,7 +75,7 @@ def main():
     parser = argparse.ArgumentParser(description="Copy a netlist with one known fault")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--fault", required=True, choices=["scan-in", "scan-enable", "float-port", "gate-enable", "gate-port", "spare-gated"])
+    parser.add_argument("--fault", required=True, choices=["scan-in", "scan-enable", "float-port", "gate-enable", "gate-port", "spare-gated", "gate-unknown"])
     parser.add_argument("--models", help="folder of the kit's standard-cell Verilog, for chain faults")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--chain", type=int, default=3)
@@ -99,6 +102,10 @@ def main():
                            if name.startswith("spare_") and master.startswith("SDF"))[0]
             text = reconnect(text, spare, "CLK", netlist.pins[gate]["GCLK"])
             where = f"CLK of {spare} on the output of {gate}"
+        elif args.fault == "gate-unknown":
+            macro, gate = first_sram_gate(text)
+            text = reconnect(text, gate, "ENA", "1'bx")
+            where = f"ENA of {gate}, the clock gate of {macro}, unknown"
         elif args.fault == "gate-port":
             macro, gate = first_sram_gate(text)
             text = reconnect(text, gate, "ENA", args.port)

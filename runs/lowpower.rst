@@ -179,6 +179,11 @@ Scan chains, registers each            8, 1,618 to 1,619      8, 1,618 to 1,619
   failing inputs (one gate's enable tied high; a spare register clocked by
   a gate), and the
   enable cone report (no input port; the port found on its bad input).
+- ``make lowpower-gated-x``: the four-state reset test on the final netlist
+  with the output and enable of all 25 clock gates sampled after every
+  rising ``clk`` edge from the first release of reset on: ``GATED-X PASS 25
+  clock gates known in 476 samples``; on a copy with one SRAM gate's enable
+  unknown it fails (``GATED-X FAIL 476 unknown gate samples``).
 - ``make lowpower-equivalence``: the project's equivalence step proved the
   final netlist equal to the patched RTL, on run 39's and on run 41's
   layout (EQUIVALENT, registers free).
