@@ -153,3 +153,11 @@ layout alone, judged at the ECO stage and by the own clock tree check. Run
 41 is a whole sign-off of ``signoff/poteau_qkv_lowpower.toml`` with
 ``--record`` (``runs/lowpower.rst``). Its figures in the table are the ECO
 stage's; the sign-off read +27.5 ps setup and +7.0 ps hold.
+
+Release 1.4's ``make signoff`` from a clean checkout of ``0e8c154`` with an
+empty build folder stops at ECO 2's views, because the ``eco2`` target read
+the patched copy without depending on it; with ``make eco2-src`` run first
+it goes on, and its layouts and figures are those of runs 37 and 38.
+Commit ``c901d11`` adds the prerequisite and the source-order check
+(``make make-order``), which fails on that commit's Makefile. Release
+1.4's layout and figures do not change.

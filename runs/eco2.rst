@@ -185,3 +185,14 @@ The step tables' write gate is exercised only through the state tables'
 rows, which share it, and the rows of both resets together cover ``PAGE``
 writes only. The ``cfg_clk`` tree spread reads 0.1 ps wider than release
 1.3's, on the same clock wiring, in the final stage's extraction.
+
+Clean build
+===========
+
+``make signoff`` from a clean checkout of commit ``0e8c154`` with an empty
+build folder stopped at ECO 2's views: the ``eco2`` target read the patched
+copy's model without depending on the copy, and CI, which does not build
+ECO 2's views, passed. Commit ``c901d11`` makes the copy a prerequisite and
+adds a dry run of every configuration's views that fails where a step reads
+a patched copy before it is made. Release 1.4's layout and figures do not
+change.
