@@ -105,14 +105,14 @@ The registers' class falls by 1.21 mW, of which 1.34 mW is the pair offsets
 (``make hold-buffers`` on each final layout, power from each sign-off's
 table):
 
-==========  ========================  ========================
-Class       Release 1.4, run 37       Release 1.5, run 41
-==========  ========================  ========================
-Port        101, 9.9 um2, 72.2 uW     72, 7.3 um2, 60.0 uW
-Scan        526, 42.6 um2, 50.4 uW    455, 36.8 um2, 72.4 uW
-Functional  3,962, 344.5 um2, 1.82 mW 2,124, 186.0 um2, 0.79 mW
-Total       4,589, 396.9 um2, 1.94 mW 2,651, 230.2 um2, 0.93 mW
-==========  ========================  ========================
+==========  ===========================  ===========================
+Class       Release 1.4, run 37          Release 1.5, run 41
+==========  ===========================  ===========================
+Port        101, 9.9 um2, 72.2 uW        72, 7.3 um2, 60.0 uW
+Scan        526, 42.6 um2, 50.4 uW       455, 36.8 um2, 72.4 uW
+Functional  3,962, 344.5 um2, 1.82 mW    2,124, 186.0 um2, 0.79 mW
+Total       4,589, 396.9 um2, 1.94 mW    2,651, 230.2 um2, 0.93 mW
+==========  ===========================  ===========================
 
 The functional hold buffers fall most, at the SRAM inputs, whose clocks
 now come 5 to 34 ps earlier (section 4).
