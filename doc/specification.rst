@@ -1182,6 +1182,14 @@ has one gate of drive 4 or more that drives its clock pin alone, with the
 SRAM's ``ce_in`` net as its enable (``make lowpower-enable-check``); it fails
 on a copy with one gate's enable tied high.
 
+The gates are not in the scan chains, and each opens during shift, so the
+eight chains shift as before. Every spare register stays on an ungated branch
+of the ``clk`` or ``cfg_clk`` tree, so that a later fix can use it in any
+cycle; the enable check traces each spare's clock to its port. Each gate's
+enable is known from reset, and the four-state reset test, run on the final
+netlist with every gate's output and enable watched, finds none unknown
+after the first release of reset (``make lowpower-gated-x``).
+
 Each tap that takes gates has its driver sized one step up the tree's
 buffer list, since the tree builder did not see the gates' pins and wires on
 its trunk: in run 40, six gates on one BUFx6f tap made the 815 registers
