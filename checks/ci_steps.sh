@@ -105,6 +105,17 @@ new_layout_steps() {
     step spares-early        signoff run signoff/poteau_qkv_spares.toml --early build/spares/place/poteau_qkv.def \
                                  --out build/signoff/ci-spares-early -j "$threads"
     step spares-equivalence  make spares-equivalence THREADS="$threads"
+
+    # ECO 2: the metal-only change on release 1.3's final layout, through
+    # routing, with its DEF comparison and timing gate, and the equivalence
+    # of its routed netlist with the patched RTL. Its layout checks, which
+    # hold the macros to release 1.0's, run after the join.
+    step eco2-layout         make eco2-route THREADS="$threads"
+    step eco2-layout-gate    python3 checks/flow_gate.py build/eco2/patch/gate.rpt --config poteau_qkv_eco2 \
+                                 --require "${gate_figures[@]}"
+    step eco2-compare-fails  make eco2-compare-fails
+    step eco2-equivalence    make eco2-equivalence THREADS="$threads"
+    step eco2-proof-fails    make eco2-equivalence-fails
 }
 
 #------------------------------------------------------------------------------
@@ -205,16 +216,8 @@ step spares-checks       make spares-layout-checks
 step spares-check-fails  make spares-check-fails
 step lp-checks           make lowpower-layout-checks
 
-# ECO 2: the metal-only change on release 1.3's final layout, through
-# routing, with its DEF comparison, timing gate and spare check, and the
-# equivalence of its routed netlist with the patched RTL
-step eco2-layout         make eco2-route THREADS="$threads"
-step eco2-layout-gate    python3 checks/flow_gate.py build/eco2/patch/gate.rpt --config poteau_qkv_eco2 \
-                             --require "${gate_figures[@]}"
-step eco2-compare-fails  make eco2-compare-fails
+# ECO 2's layout and spare checks on its routed layout
 step eco2-checks         make eco2-layout-checks
-step eco2-equivalence    make eco2-equivalence THREADS="$threads"
-step eco2-proof-fails    make eco2-equivalence-fails
 
 echo
 if ((failed > 0)); then
