@@ -215,3 +215,33 @@ Scan chains, registers each            8, 1,618 to 1,619      8, 1,618 to 1,619
   build: the release 1.5 layout gate, the enable check and its failing
   input, the equivalence step, the layout checks and the source-order check
   with its failing input (release 1.4's Makefile).
+
+8 Clean checkout and release runs
+=================================
+
+Run 42 rebuilt every layout from a clean checkout of commit ``947a311``
+with the lock beside it and an empty build folder, with ``make final views
+eco1 grade-views spares-views eco2 eco2-synth lowpower-views THREADS=8``
+(the views that ``make signoff`` asks for), in 20 minutes. The final DEFs of
+releases 1.0 to 1.3 are byte for byte those of run 33 (md5 ``62441421...``,
+``39111efd...``, ``6700a9f9...``, ``9394ff47...``), release 1.4's final DEF
+and synthesis those of run 37 (``29811dab...``, ``12ad6f6c...``), and release
+1.5's final DEF and synthesis those of run 41 (``e3c2a5c3...``,
+``4b17135c...``). The flow scripts changed by release 1.5 thus leave
+releases 1.0 to 1.4 as they were. On that build the project's own checks of
+release 1.5 (``make lowpower-checks lowpower-equivalence``, then, after a
+fast-forward to commit ``7921a86``, which changes no built file, the enable
+check with its spare tracing, its two failing inputs and the watched reset
+test) passed, and the proof against release 1.4's synthesis
+(``poteau_qkv_lowpower_r14 --only equiv``) passed.
+
+Run 43 is ``signoff run signoff/poteau_qkv_lowpower.toml --release -j 14`` on
+that checkout and build: **SIGNOFF PASS** with nothing open, in 32 minutes::
+
+    PASS  clocks       16 of 16 items passed, 1888 s
+    PASS  constrained  19 of 19 items passed, 1888 s
+    PASS  sdc          21 of 21 items passed, 1890 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS poteau_qkv_lowpower: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
