@@ -236,7 +236,9 @@ test) passed, and the proof against release 1.4's synthesis
 (``poteau_qkv_lowpower_r14 --only equiv``) passed.
 
 Run 43 is ``signoff run signoff/poteau_qkv_lowpower.toml --release -j 14`` on
-that checkout and build: **SIGNOFF PASS** with nothing open, in 32 minutes::
+that checkout and build, started at ``947a311``; the fast-forward to
+``7921a86`` came during the run and changed none of the files that the
+sign-off reads. **SIGNOFF PASS** with nothing open, in 32 minutes::
 
     PASS  clocks       16 of 16 items passed, 1888 s
     PASS  constrained  19 of 19 items passed, 1888 s
