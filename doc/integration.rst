@@ -588,7 +588,7 @@ abstract takes the same place in the parent as release 1.4's, and the
 register map, the ports and every port value are release 1.4's, cycle for
 cycle. ``make lowpower-views`` writes its files to ``build/lowpower/final``
 and ``build/lowpower/views``, with the names and contents of section 2. It
-replaces release 1.4 for new tape-outs once released.
+replaces release 1.4 for new tape-outs.
 
 The parent sees no new pin and no new mode. The gates open during scan
 shift on ``scan_en``, and the eight chains keep their ports; the shift

@@ -1139,8 +1139,8 @@ judged.
 
 Release 1.5 is release 1.4's function with the SRAM clocks and one idle
 register bank clock gated, laid out again at 709 ps from synthesis on, and
-replaces release 1.4 as the 1.41 GHz layout for new tape-outs once it is
-released. Every port and register value is release 1.4's, cycle for cycle,
+replaces release 1.4 as the 1.41 GHz layout for new tape-outs. Release 1.5
+is commit ``7921a86``. Every port and register value is release 1.4's, cycle for cycle,
 in both modes, so release 1.4's testbench (the locked bench with ECO 1's and
 ECO 2's patches) runs on it unchanged. The change is the patch
 ``eco/clock_gating_rtl.patch``, applied on top of ECO 2's patches to a copy

@@ -55,6 +55,13 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 39     trial     sign-off        +7.2     0        +6.6     0         0      9,976     ``lowpower.rst``
 40     trial     ECO stage       +19.8    0        +7.6     0         0      n/a       ``lowpower.rst``
 41     trial     sign-off PASS   +20.3    0        +7.1     0         0      9,877     ``lowpower.rst``
+42     947a311   rebuild         +20.3    0        +7.1     0         0      9,877     ``lowpower.rst``
+43     947a311   release PASS    +20.3    0        +7.1     0         0      9,877     ``lowpower.rst``
+44     7921a86   release PASS    +22.9    0        +6.7     0         0      10,040    ``lowpower.rst``
+45     7921a86   release PASS    +17.3    0        +6.7     0         0      10,040    ``lowpower.rst``
+46     7921a86   release PASS    +19.4    0        +6.5     0         0      9,886     ``lowpower.rst``
+47     7921a86   release PASS    +18.5    0        +6.5     0         0      9,915     ``lowpower.rst``
+48     7921a86   release PASS    +13.3    0        +7.5     1         0      10,188    ``lowpower.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -161,3 +168,13 @@ it goes on, and its layouts and figures are those of runs 37 and 38.
 Commit ``c901d11`` adds the prerequisite and the source-order check
 (``make make-order``), which fails on that commit's Makefile. Release
 1.4's layout and figures do not change.
+
+Runs 42 to 48 are the release runs of release 1.5, on a clean checkout with
+the lock beside it and an empty build folder. Run 42 rebuilt the six
+layouts at commit ``947a311``, releases 1.0 to 1.4 byte for byte as in runs
+33 and 37 and release 1.5 as in run 41. Run 43 applied the release bars to
+``poteau_qkv_lowpower``, and runs 44 to 48 to release 1.4, release 1.3,
+release 1.0, ECO 1 and the grade, each with nothing open. Their table rows
+repeat the figures of the runs that built the same layouts (41, 37, 32, 14,
+21 and 26).
+

@@ -216,7 +216,23 @@ Scan chains, registers each            8, 1,618 to 1,619      8, 1,618 to 1,619
   input, the equivalence step, the layout checks and the source-order check
   with its failing input (release 1.4's Makefile).
 
-8 Clean checkout and release runs
+8 CI
+====
+
+``.ci/run`` passed on a clean checkout of commit ``b897051`` with an empty
+home folder, 56 steps in about 51 minutes, while run 43 shared the machine.
+Release 1.5's steps took (seconds): ``lp-source`` 1, ``make-order`` 3,
+``make-order-fails`` 3, and in their branch ``lp-function`` 54, ``lp-layout``
+219, ``lp-layout-gate`` 0, ``lp-early`` 214, ``lp-enable-check`` 6,
+``lp-enable-fails`` 12, ``lp-equivalence`` 23, then ``lp-checks`` 105 after
+the join. The longest steps elsewhere were the sign-off's function step
+(194), the four layouts (199 to 235) and the early sign-offs (214 to 285).
+Since then ECO 2's layout and proof steps (about 6 minutes, 261 s of them
+the proof's failing input) run in the branch of release 1.3's layout
+instead of after the join, and ``lp-gated-known`` (about 10 s) was added;
+that version of CI was not run in full here.
+
+9 Clean checkout and release runs
 =================================
 
 Run 42 rebuilt every layout from a clean checkout of commit ``947a311``
@@ -246,4 +262,33 @@ sign-off reads. **SIGNOFF PASS** with nothing open, in 32 minutes::
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS poteau_qkv_lowpower: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Runs 44 to 48 applied the release bars to the other five configurations on
+the same checkout, at ``7921a86``, and build, with ``-j 12`` or ``-j 14``.
+Each gave **SIGNOFF PASS** with nothing open:
+
+=====  ============================  ===============  ========
+Run    Configuration                 Checks passed    Minutes
+=====  ============================  ===============  ========
+44     ``poteau_qkv_eco2``           30               35
+45     ``poteau_qkv_spares``         30               35
+46     ``poteau_qkv``                29               38
+47     ``poteau_qkv_eco1``           30               33
+48     ``poteau_qkv_1p5ghz``         30               30
+=====  ============================  ===============  ========
+
+Runs 45 to 48 each began while the run before was in its last, timing-only
+phase, so that two sign-offs overlapped for 10 to 15 minutes; the machine's
+memory in use peaked at 36 GB of 47 GB in the first overlap. The project's
+own checks of releases 1.0 to 1.4 (``check-placed check-routed clock-tree
+scan-sim reset-x-sim handoff hold-buffers``, ``eco1-checks``, ``grade-checks
+grade-classes``, ``spares-checks``, ``eco2-checks eco2-equivalence``) passed
+on the same build. These are the commands of ``make signoff``, run by hand
+with the release bars in place of a plain sign-off; ``runs/signoff.csv`` was
+not written again, and each release run's record check judged its rows.
+
+Release 1.5 is commit ``7921a86``. Its built files are those of commit
+``947a311``, from which run 42 built them; the commits between change checks,
+CI and documents only. It replaces release 1.4 as the 1.41 GHz layout for
+new tape-outs.
 
