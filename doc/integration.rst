@@ -35,7 +35,7 @@ File                            Target  Contents
 ``poteau_qkv.lef``              views   Abstract with pins, supply pins and obstructions
 ``poteau_qkv.slow.lib``         views   Timing model at SS, 0.63 V, 100 C
 ``poteau_qkv.typical.lib``      views   Timing model at the typical corner
-``poteau_qkv.fast.lib``         views   Timing model at FF, 0.77 V, 25 C
+``poteau_qkv.fast.lib``         views   Timing model at FF, 0.77 V, 0 C
 ``poteau_qkv.func.sdc``         views   Constraints of mode ``func``
 ``poteau_qkv.shift.sdc``        views   Constraints of mode ``shift``
 ==============================  ======  =========================================================

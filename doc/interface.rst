@@ -73,7 +73,8 @@ Port                     Dir    Bits   Function
 ===========
 
 The registers are 32 bits wide on the AXI4-Lite slave. An address outside the
-map answers SLVERR. Reads of unused bits return 0.
+map answers SLVERR. Reads of unused bits return 0. A write to ``ID`` is
+answered OKAY and changes nothing.
 
 ========  ==============  ======  ===========  ===============================================
 Offset    Name            Access  Reset        Fields
@@ -180,10 +181,11 @@ and how the block recovers.
 
 A vector is 128 beats with ``act_last`` on the last. The block writes each
 beat as two SRAM words, so it takes at most one beat every second cycle, and
-``act_ready`` is low in the cycle after every transfer. ``act_ready`` also
-stays low while the half that the next vector loads into still holds a vector
-that has not been consumed. ``act_last`` is not checked against the beat
-count.
+``act_ready`` is low in the cycle after every transfer and in the two cycles
+after a vector's last beat. ``act_ready`` also stays low while the half that
+the next vector loads into still holds a vector that has not been consumed.
+The loader ends a vector at ``act_last`` and counts no beats, so ``act_last``
+on any beat but the 128th is not allowed.
 
 4.4 Query stream
 ----------------
@@ -237,9 +239,9 @@ and ``s_axil_wready`` rise together at the first edge that samples both
 valids high, and the transfer takes place at the next edge. A read is taken
 in the same way with ``s_axil_arready``. Address bits 1:0, ``s_axil_wstrb``
 and the protection inputs are ignored. A local register answers on the edge
-after the transfer, and a core access answers once the core has completed
-it. ``s_axil_bvalid``
-or ``s_axil_rvalid`` then stays high until its ready. Bits 31:28 of
+after the transfer, and a write to it takes effect on that edge. A core
+access answers once the core has completed it. ``s_axil_bvalid`` or
+``s_axil_rvalid`` then stays high until its ready. Bits 31:28 of
 ``s_axil_rdata`` read 0.
 
 5 KV address lookup
@@ -292,18 +294,23 @@ address or resource. Edges are counted from a pass boundary as in section 3.
        and for the end of any advance.
    * - Write-back lookup and configuration access
      - Page table
-     - The configuration access waits one cycle.
+     - The configuration access waits one cycle. A ``PAGE`` access that
+       waits is still answered at edge 12 of section 8.6.
    * - State write and position advance
      - State tables
-     - An advance holds configuration accesses from edge 2 to its last state
-       write, so a write that meets it is applied after it. A write applied
-       before edge 2 is advanced with the rest.
+     - A state write that the core makes at or before edge 2 is advanced
+       with the rest. A later configuration access waits until after the
+       advance's last state write.
    * - Position write and increment on one edge
      - Position counter
      - The write wins, and the increment is lost.
-   * - Position write and a pass's first column on one edge
+   * - Position write and a pass's first column
      - Position copy
-     - The pass takes the earlier value, and the write reaches the next pass.
+     - The pass takes its copy at the edge after its first column loads the
+       distribution root (edge 2 of Poteau-QKV Block Specification,
+       section 5.1, on the flow path). A position write that the core makes
+       at or before the edge that loads the root reaches the pass, and a later
+       one reaches the next pass.
    * - AXI4-Lite write and read waiting together
      - Slave
      - The kind that was not taken last goes first. After a configuration
@@ -478,9 +485,9 @@ Bit    Name            Set by                                        Edge T
                                                                      leaves the port register or the skid
                                                                      FIFO. For a missing ``wgt_last`` the
                                                                      faulty beat is that of column 2,047.
-1      ``AXI_ERR``     A write response of SLVERR or DECERR          The edge after the response, or two
-                                                                     edges after the toggle of an earlier
-                                                                     error
+1      ``AXI_ERR``     A write response of SLVERR or DECERR          The edge at which the response is
+                                                                     transferred, or two edges after the
+                                                                     toggle of an earlier error
 4      ``KEY_ERR``     A third address key in one staging half       Edge ``31 + 16g`` of the pass that
                        (section 8.3)                                 brings the third key, ``g`` being its
                                                                      first key or value group

@@ -267,6 +267,7 @@ t+1     Group gather register (8-to-1), scale read for y issued
 t+2     Drain gather register (4-to-1), scale of x registered
 t+3     Requantizer stage 1 of x, scale of y registered
 t+4     Requantizer stage 2 of x, stage 1 of y, cosine and sine read issued
+        (taken by the macro at t+5)
 t+5     Rounding and saturation of x, stage 2 of y, cosine and sine read data
 t+6     Rounding and saturation of y, cosine and sine registered
 t+7     Rotator stage 1 of a
@@ -276,8 +277,9 @@ t+10    Rounding of b into byte p of word B, word A written (p = 7)
 t+11    Word B written (p = 7)
 ======  ===================================================================
 
-The cosine and sine are read one edge ahead of need and registered before
-the rotator, so that the macro's clock-to-output time does not feed a
+A state-table write that the core makes at t+4 is seen by the pair, and one
+that would be made at t+5 waits for the read. The cosine and sine are read
+one edge ahead of need and registered before the rotator, so that the macro's clock-to-output time does not feed a
 multiplier. Word A of a group is written 10 edges and word B 11 edges after
 the group's last pair is selected. This meets the specification's limit of
 11 with no spare stage.
@@ -386,8 +388,10 @@ fault leaves correct, are given in the Poteau-QKV Interface, section 8.
 
 The position is a 16-bit counter in the core. Writing ``POSITION`` seeds it.
 It increments at edge 2 after the boundary of a pass that carries the advance
-flag, and each pass carries the value that it held at the pass's first
-column. Bits 11:4 select the page table entry and bits 3:0 the token slot in
+flag. Each pass takes a copy at the edge after its first column loads the
+distribution root (edge 2 of section 5.1 on the flow path), so a position
+write that the core makes at or before the edge that loads the root reaches
+the pass. Bits 11:4 select the page table entry and bits 3:0 the token slot in
 the page. The cosine-sine table advance follows that pass's drain on the
 schedule of section 5.3.
 

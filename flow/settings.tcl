@@ -26,7 +26,7 @@ set sdc_file     [setting_from_env SDC_FUNC $project_dir/constraints/func.sdc]
 set threads      [setting_from_env THREADS 4]
 
 #------------------------------------------------------------------------------
-# Libraries, slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C) corners
+# Libraries, slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C) corners
 #------------------------------------------------------------------------------
 
 set lib_dir      $platform_dir/lib/NLDM
