@@ -229,8 +229,11 @@ check-bad-inputs: $(call stage_db,place)
 	@if python3 checks/floorplan_check.py --def $(PLACED_DEF) --lef $(LAYOUT_LEFS) \
 	    --settings flow/settings.tcl --floorplan-report $(FLOORPLAN_RPT) \
 	    --macros-of $(BAD_CASES)/macros_moved.def; then echo "floorplan_check passed a moved macro"; exit 1; fi
-	@if CHECK_DEF=$(BAD_CASES)/fanout_over.def openroad -no_init -exit checks/fanout_check.tcl; \
-	    then echo "fanout_check passed a bad input"; exit 1; fi
+	@mkdir -p $(BUILD)/faults
+	@$(call expect_failure,$(BUILD)/faults/fanout_over.log,FAIL freeze: first_product_high.* drives 50 sinks, \
+	    CHECK_DEF=$(BAD_CASES)/fanout_over.def openroad -no_init -exit checks/fanout_check.tcl)
+	@$(call expect_failure,$(BUILD)/faults/fanout_missing.log,FAIL stall: no register matches valid_product, \
+	    CHECK_DEF=$(BAD_CASES)/fanout_missing.def openroad -no_init -exit checks/fanout_check.tcl)
 	@if CHECK_DEF=$(BAD_CASES)/vt_heavy.def openroad -no_init -exit checks/vt_share.tcl; \
 	    then echo "vt_share passed a bad input"; exit 1; fi
 	@echo "check-bad-inputs: every check failed its bad input"

@@ -59,8 +59,10 @@ proc sinks {net} {
     return $count
 }
 
+# A name matches the RTL register and its copies, which the lanes keep as
+# name_low and name_high (one for each half of the accumulator).
 proc register_pattern {names} {
-    return [format {(^|[./])(%s)(\[[0-9]+\])?(\$|_reg|$)} [join $names |]]
+    return [format {(^|[./])(%s)(_low|_high)?(\[[0-9]+\])?(\$|_reg|$)} [join $names |]]
 }
 
 #------------------------------------------------------------------------------
@@ -73,15 +75,24 @@ foreach {network names} $networks {
     set registers 0
     set worst 0
     set worst_name ""
+    set found [dict create]
+    set most [dict create]
     foreach inst [$block getInsts] {
         set name [string map {\\ ""} [$inst getName]]
-        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || ![regexp $pattern $name]} {
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || ![regexp $pattern $name match lead base]} {
             continue
         }
         incr registers
+        dict incr found $base
+        if {![dict exists $most $base]} {
+            dict set most $base 0
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 set count [sinks [$iterm getNet]]
+                if {$count > [dict get $most $base]} {
+                    dict set most $base $count
+                }
                 if {$count > $worst} {
                     set worst $count
                     set worst_name $name
@@ -93,14 +104,19 @@ foreach {network names} $networks {
             }
         }
     }
-    if {$registers == 0} {
-        puts "FAIL $network: no register found"
-        incr failures
+    foreach base $names {
+        if {![dict exists $found $base]} {
+            puts "FAIL $network: no register matches $base"
+            incr failures
+        } else {
+            puts [format "fanout: %-10s %-20s %5d registers, most sinks %3d" $network $base \
+                      [dict get $found $base] [dict get $most $base]]
+        }
     }
     puts [format "fanout: %-10s %5d registers, most sinks %3d (%s)" $network $registers $worst $worst_name]
 }
 
 if {$failures > 0} {
-    error "fanout_check FAIL: $failures registers over $sink_limit sinks or networks missing"
+    error "fanout_check FAIL: $failures registers over $sink_limit sinks or names without a register"
 }
 puts "fanout_check PASS: no register over $sink_limit sinks"
