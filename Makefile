@@ -75,6 +75,15 @@ CHECK_SETTINGS  ?= $(LAYOUT_SETTINGS)
 export FLOW_HOME DESIGN_TOP RTL_FILES RTL_PARAMS PLATFORM_DIR CELL_LIBS CELL_LIBS_FAST CELL_LEFS \
        TECH_LEF MACRO_LIBS MACRO_LEFS DONT_USE SDC_FUNC SDC_SHIFT THREADS CLOCK_PERIOD LAYOUT_SETTINGS
 
+# Arrival window of cfg_clk against clk in ps, early and late, which the
+# functional constraints take where a layout sets it (release 1.6 on)
+CFG_CLK_EARLY ?=
+CFG_CLK_LATE  ?=
+CFG_CLK_WINDOW = $(if $(CFG_CLK_LATE),cfg_clk $(CFG_CLK_EARLY) $(CFG_CLK_LATE))
+ifneq ($(CFG_CLK_WINDOW),)
+export CFG_CLK_EARLY CFG_CLK_LATE
+endif
+
 # ==============================================================================
 # Content stamps
 # ==============================================================================
@@ -103,7 +112,7 @@ FORCE:
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC     := $(SDC_FUNC)
-SYNTH_SETTINGS = $(SYNTH_RUN) $(CLOCK_PERIOD) $(RTL_PARAMS) $(CELL_LIBS) $(MACRO_LIBS) $(CELL_LEFS) \
+SYNTH_SETTINGS = $(SYNTH_RUN) $(CLOCK_PERIOD) $(CFG_CLK_WINDOW) $(RTL_PARAMS) $(CELL_LIBS) $(MACRO_LIBS) $(CELL_LEFS) \
                  $(DONT_USE) $(SYNTH_EFFORT) $(SLVT_PRICE) $(SYNTH_MARGIN) $(SINK_LIMIT) $(SINK_REGISTERS) \
                  $(shell $(SYNTH) --version)
 
@@ -170,7 +179,7 @@ stage_db      = $(BUILD)/$(1)/$(DESIGN_TOP).odb
 
 # $(call stage_rule,STAGE,INPUT)
 define stage_rule
-$$(eval $$(call stamp_rule,$(1),$(2) flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FUNC) $$(SDC_SHIFT),$$(PNR) $$(PNR_OPTS) $$(CLOCK_PERIOD) $$(shell $$(PNR) --version)))
+$$(eval $$(call stamp_rule,$(1),$(2) flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FUNC) $$(SDC_SHIFT),$$(PNR) $$(PNR_OPTS) $$(CLOCK_PERIOD) $$(CFG_CLK_WINDOW) $$(shell $$(PNR) --version)))
 
 $(call stage_db,$(1)): $(STAMPS)/$(1)
 	@mkdir -p $$(@D)
@@ -270,7 +279,7 @@ VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_TOP).lef \
                 $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN_TOP).%.sdc) \
                 $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP).%.lib)
 
-$(eval $(call stamp_rule,views,$(call stage_db,final) flow/views.tcl flow/liberty_derate.py $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT),$(PNR) $(PNR_OPTS) $(CLOCK_PERIOD) $(shell $(PNR) --version)))
+$(eval $(call stamp_rule,views,$(call stage_db,final) flow/views.tcl flow/liberty_derate.py $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT),$(PNR) $(PNR_OPTS) $(CLOCK_PERIOD) $(CFG_CLK_WINDOW) $(shell $(PNR) --version)))
 
 # Every view is written in a session of its own.
 # $(call view_run,VIEW)

@@ -21,8 +21,30 @@ set config_period [expr {2 * $core_period}]
 create_clock -name clk     -period $core_period   -waveform [list 0 [expr {$core_period / 2.0}]]   [get_ports clk]
 create_clock -name cfg_clk -period $config_period -waveform [list 0 [expr {$config_period / 2.0}]] [get_ports cfg_clk]
 
-set_clock_uncertainty -setup 21 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
+set setup_uncertainty 21
+set hold_uncertainty  8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty  [all_clocks]
+
+# cfg_clk arrival window
+# cfg_clk may reach its pin up to CFG_CLK_EARLY ps before and CFG_CLK_LATE ps
+# after clk reaches its own (Integration Notes, section 3). The window widens
+# the uncertainty of the paths between the two clocks only, in the direction
+# that each check loses. A layout that sets neither is timed with the two
+# edges aligned, as releases 1.0 to 1.5 were.
+set window_names {CFG_CLK_EARLY CFG_CLK_LATE}
+set window_given [llength [lmap name $window_names {expr {[info exists ::env($name)] ? 1 : [continue]}}]]
+if {$window_given == 1} {
+    error "func.sdc: set both CFG_CLK_EARLY and CFG_CLK_LATE, or neither"
+}
+if {$window_given == 2} {
+    set config_early $::env(CFG_CLK_EARLY)
+    set config_late  $::env(CFG_CLK_LATE)
+    set_clock_uncertainty -from [get_clocks clk]     -to [get_clocks cfg_clk] -setup [expr {$setup_uncertainty + $config_early}]
+    set_clock_uncertainty -from [get_clocks clk]     -to [get_clocks cfg_clk] -hold  [expr {$hold_uncertainty + $config_late}]
+    set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk]     -setup [expr {$setup_uncertainty + $config_late}]
+    set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk]     -hold  [expr {$hold_uncertainty + $config_early}]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
