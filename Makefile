@@ -479,7 +479,7 @@ SIGNOFF_OPTS ?=
 # measure: floorplan and scan targets, fanout and threshold share on the
 # placed and routed design, scan shift and four-state reset simulations, the
 # hand-off views in a parent, and the hold buffer count by path class.
-SIGNOFF_VIEWS := final views eco1 grade-views spares-views eco2 eco2-synth lowpower-views
+SIGNOFF_VIEWS := final views eco1 grade-views spares-views eco2 eco2-synth lowpower-views corereset-views
 
 signoff: $(SIGNOFF_VIEWS)
 	status=0; \
@@ -497,6 +497,8 @@ signoff: $(SIGNOFF_VIEWS)
 	signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
 	signoff run $(LP_R14_CONFIG) -j $(THREADS) --only equiv --out $(LP_R14_OUT) || status=1; \
 	$(MAKE) --no-print-directory lowpower-checks lowpower-equivalence || status=1; \
+	signoff run $(CR_CONFIG) -j $(THREADS) $(SIGNOFF_OPTS) || status=1; \
+	$(MAKE) --no-print-directory corereset-checks corereset-equivalence || status=1; \
 	exit $$status
 
 # Each configuration's views from an empty build folder: a step that reads a
@@ -1232,3 +1234,125 @@ lowpower-picture: lowpower-route
         lowpower-layout-checks lowpower-enable-check lowpower-enable-check-fails lowpower-enable-ports \
         lowpower-gated-x lowpower-checks \
         lowpower-port-hold lowpower-equivalence lowpower-sram-clocks lowpower-picture
+
+# ==============================================================================
+# Release 1.6: writes at a core reset and the cfg_clk arrival window
+# ==============================================================================
+
+# Release 1.6 is release 1.5's patched copy with the core-reset patch on top,
+# laid out anew from synthesis with release 1.5's settings in a build folder
+# of its own. Its functional constraints take the cfg_clk arrival window.
+CR_NAME       := corereset
+CR_BUILD      := $(BUILD)/$(CR_NAME)
+CR_SRC        := $(CR_BUILD)/src
+CR_PATCHES    := eco/core_reset_rtl.patch eco/core_reset_bench.patch
+CR_RTL        := $(addprefix $(CR_SRC)/,$(RTL_FILES))
+CR_DESIGN     := $(CR_BUILD)/design.json
+CR_CONFIG     := signoff/$(DESIGN_TOP)_$(CR_NAME).toml
+CR_FINAL      := $(CR_BUILD)/final/$(DESIGN_TOP)
+CR_EARLY      := 20
+CR_LATE       := 70
+
+$(eval $(call stamp_rule,cr_src,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) $(CR_PATCHES) \
+    eco/design_json.py,patch -p1))
+
+$(CR_DESIGN): $(STAMPS)/cr_src
+	rm -rf $(CR_SRC)
+	mkdir -p $(CR_SRC)
+	cp -r $(ECO_COPIED) $(CR_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) $(CR_PATCHES); do \
+	    patch -d $(CR_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch_file; \
+	done
+	python3 eco/design_json.py --source $(CR_SRC)/design.json --folder $(CR_SRC) --output $@
+
+corereset-src: $(CR_DESIGN)
+
+CR_MAKE        = $(MAKE) --no-print-directory BUILD=$(CR_BUILD) RTL_FILES="$(CR_RTL)" \
+                 CLOCK_PERIOD=709 CFG_CLK_EARLY=$(CR_EARLY) CFG_CLK_LATE=$(CR_LATE) \
+                 LAYOUT_SETTINGS=$(LP_SETTINGS) \
+                 LAYOUT_SCRIPTS="$(SPARES_SETTINGS) $(SPARES_SCRIPTS)" \
+                 CHECK_SETTINGS="$(SPARES_SETTINGS) $(LP_SETTINGS)" \
+                 $(SPARES_SYNTH) MACROS_OF=$(SPARES_BUILD)/final/$(DESIGN_TOP).def \
+                 RESET_BENCH=$(CR_SRC)/tests/reset/reset_x_tb.sv \
+                 MODEL_SOURCES="$$(ls $(CR_SRC)/model/poteau_model/*.py | tr '\n' ' ')" \
+                 POWER_TABLE=$(BUILD)/signoff/$(DESIGN_TOP)_$(CR_NAME)/power/instances.tsv
+
+corereset-synth: $(CR_DESIGN)
+	@$(CR_MAKE) synth
+
+corereset-place: $(CR_DESIGN)
+	@$(CR_MAKE) place
+
+# Through the ECO stage, as CI runs it
+corereset-route: $(CR_DESIGN)
+	@$(CR_MAKE) eco
+
+corereset-final: $(CR_DESIGN)
+	@$(CR_MAKE) final
+
+corereset-views: $(CR_DESIGN)
+	@$(CR_MAKE) final views
+
+# The macros are held to release 1.3's final layout.
+corereset-layout-checks: corereset-route
+	@$(CR_MAKE) check-placed check-routed spare-check
+
+corereset-enable-check: corereset-final
+	$(call gate_enable_check,$(CR_FINAL).v,$(CR_BUILD)/final/gate_enable.rpt)
+
+corereset-enable-ports: corereset-final
+	$(call gate_enable_ports,$(CR_FINAL).v,$(CR_BUILD)/final/gate_enable_ports.rpt)
+
+# The four-state reset test with every clock gate watched, as for release 1.5
+CR_GATED_DIR  := $(CR_BUILD)/reset_gated
+
+corereset-gated-x: corereset-final
+	@$(CR_MAKE) $(CR_BUILD)/gates/kit_cells.v
+	@mkdir -p $(CR_GATED_DIR)
+	@$(call sim_check,$(CR_GATED_DIR)/final.log,GATED-X, \
+	    python3 checks/gated_clock_monitor.py --netlist $(CR_FINAL).v --output $(CR_GATED_DIR)/gated_clock_x_tb.sv \
+	    && $(call sim_gates,gated_clock_x_tb,$(CELL_MODELS) $(CR_BUILD)/gates/kit_cells.v, \
+	       $(MACRO_MODELS) $(CR_FINAL).v $(CR_SRC)/tests/reset/reset_x_tb.sv $(CR_GATED_DIR)/gated_clock_x_tb.sv))
+
+# Worst setup and hold of the paths between clk and cfg_clk at SS and FF, a
+# report for the run record
+corereset-clock-pairs: corereset-final
+	@mkdir -p $(CR_BUILD)/clocks
+	for corner in SS:slow FF:fast; do \
+	    CHECK_DEF=$(CR_FINAL).def CHECK_SPEF=$(CR_FINAL).$${corner#*:}.spef CHECK_CORNER=$${corner%:*} \
+	    CHECK_REPORT=$(CR_BUILD)/clocks/clock_pairs.$${corner%:*}.rpt \
+	    CLOCK_PERIOD=709 CFG_CLK_EARLY=$(CR_EARLY) CFG_CLK_LATE=$(CR_LATE) \
+	    openroad -no_init -exit checks/clock_pair_slack.tcl > $(CR_BUILD)/clocks/clock_pairs.$${corner%:*}.log 2>&1 \
+	    || { tail -20 $(CR_BUILD)/clocks/clock_pairs.$${corner%:*}.log; exit 1; }; \
+	    cat $(CR_BUILD)/clocks/clock_pairs.$${corner%:*}.rpt; \
+	done
+
+corereset-checks: corereset-views
+	@$(CR_MAKE) check-placed check-routed spare-check clock-tree scan-sim reset-x-sim handoff hold-buffers
+	@$(MAKE) --no-print-directory corereset-enable-check corereset-enable-ports corereset-gated-x \
+	    corereset-clock-pairs
+
+corereset-port-hold: corereset-final
+	@$(CR_MAKE) port-hold
+
+# The project's equivalence step: the final netlist against the patched RTL
+corereset-equivalence: corereset-final
+	@$(CR_MAKE) equivalence NETLIST=$(CR_FINAL).v
+
+corereset-sram-clocks: corereset-final
+	@$(call sram_clocks,$(CR_FINAL),$(CR_BUILD)/clocks/release16)
+
+# Routed layout with the SRAM clock gates and the registers of the applied
+# toggle marked
+corereset-picture: corereset-route
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$1 == "-" && (($$3 ~ /^ICG/ && $$2 ~ /u_macro_clock_gate/) || $$2 ~ /made_seen|tab_made_tgl/) \
+	    { print "inserted", $$2 }' $(CR_BUILD)/eco/$(DESIGN_TOP).def > $(CR_BUILD)/eco/marked.lst
+	PICTURE_DEF=$(CR_BUILD)/eco/$(DESIGN_TOP).def PICTURE_CHANGES=$(CR_BUILD)/eco/marked.lst \
+	    PICTURE_MACRO_LEFS="$(MACRO_LEFS)" PICTURE_PNG=$(CR_BUILD)/eco/$(DESIGN_TOP).png \
+	    $(KLAYOUT) -b -r eco/picture.py
+
+.PHONY: corereset-src corereset-synth corereset-place corereset-route corereset-final corereset-views \
+        corereset-layout-checks corereset-enable-check corereset-enable-ports corereset-gated-x \
+        corereset-clock-pairs corereset-checks corereset-port-hold corereset-equivalence \
+        corereset-sram-clocks corereset-picture

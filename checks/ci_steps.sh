@@ -139,6 +139,27 @@ lowpower_steps() {
     step lp-equivalence      make lowpower-equivalence THREADS="$threads"
 }
 
+#------------------------------------------------------------------------------
+# Release 1.6: release 1.5's function with the core-reset change, laid out anew
+#------------------------------------------------------------------------------
+
+# Its layout checks hold the macros to release 1.3's and run after the join.
+corereset_steps() {
+    local threads=$1
+
+    step cr-function         signoff run signoff/poteau_qkv_corereset.toml --only lock,design,bench \
+                                 --out build/signoff/ci-cr-function -j "$threads"
+    step cr-layout           make corereset-final THREADS="$threads"
+    step cr-layout-gate      python3 checks/flow_gate.py build/corereset/eco/gate.rpt --config poteau_qkv_corereset \
+                                 --require "${gate_figures[@]}"
+    step cr-early            signoff run signoff/poteau_qkv_corereset.toml --early build/corereset/place/poteau_qkv.def \
+                                 --out build/signoff/ci-cr-early -j "$threads"
+    step cr-enable-check     make corereset-enable-check
+    step cr-gated-known      make corereset-gated-x THREADS="$threads"
+    step cr-clock-pairs      make corereset-clock-pairs
+    step cr-equivalence      make corereset-equivalence THREADS="$threads"
+}
+
 # A branch of steps in the background, its counts and failures in a file
 branch() {
     local name=$1
@@ -192,8 +213,10 @@ step eco2-source         make eco2-src
 step eco2-function       signoff run signoff/poteau_qkv_eco2.toml --only lock,design,bench \
                              --out build/signoff/ci-eco2-function -j "$threads"
 
-# Patched copy of release 1.5 on top of ECO 2's
+# Patched copies of release 1.5 on top of ECO 2's, and of release 1.6 on top
+# of release 1.5's
 step lp-source           make lowpower-src
+step cr-source           make corereset-src
 
 # Every configuration's views come after the patched copies that they read.
 step make-order          make make-order THREADS="$threads"
@@ -205,16 +228,19 @@ rm -f "$log_dir"/branch-*.count
 branch release release_steps "$threads"
 branch new new_layout_steps "$threads"
 branch lowpower lowpower_steps "$threads"
+branch corereset corereset_steps "$threads"
 wait
 join_branch release
 join_branch new
 join_branch lowpower
+join_branch corereset
 
 # Layout checks of the new layouts, against release 1.0's macro placement
 step grade-checks        make grade-layout-checks
 step spares-checks       make spares-layout-checks
 step spares-check-fails  make spares-check-fails
 step lp-checks           make lowpower-layout-checks
+step cr-checks           make corereset-layout-checks
 
 # ECO 2's layout and spare checks on its routed layout
 step eco2-checks         make eco2-layout-checks
