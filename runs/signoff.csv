@@ -29,6 +29,21 @@ poteau_qkv_1p5ghz,setup_slack_ns,0.018922
 poteau_qkv_1p5ghz,synth_cells,57312
 poteau_qkv_1p5ghz,timed_endpoints,54588
 poteau_qkv_1p5ghz,wire_length_um,409849
+poteau_qkv_corereset,bench_lanes,64
+poteau_qkv_corereset,bench_layer_cycles,98792
+poteau_qkv_corereset,cell_area_um2,10113.5
+poteau_qkv_corereset,core_area_um2,31942.4
+poteau_qkv_corereset,die_area_um2,32741
+poteau_qkv_corereset,excepted_endpoints,0
+poteau_qkv_corereset,exceptions,2
+poteau_qkv_corereset,hold_slack_ns,0.005718
+poteau_qkv_corereset,layer_cycles_at_64_lanes,98792
+poteau_qkv_corereset,period_ns,0.709
+poteau_qkv_corereset,power_mw,61.9208
+poteau_qkv_corereset,setup_slack_ns,0.052326
+poteau_qkv_corereset,synth_cells,54461
+poteau_qkv_corereset,timed_endpoints,54878
+poteau_qkv_corereset,wire_length_um,399767
 poteau_qkv_eco1,bench_lanes,64
 poteau_qkv_eco1,bench_layer_cycles,98792
 poteau_qkv_eco1,cell_area_um2,9914.59
