@@ -201,6 +201,34 @@ Port             Supply
 
 Every path between ``clk`` and ``cfg_clk`` is a synchronous path, and the
 parent must time it as one, with no clock groups or false paths between them.
+
+From release 1.6 on, the block accepts ``cfg_clk`` at its pin from 20 ps
+before to 70 ps after ``clk`` at its pin, at every corner, and is signed off
+with that window. The functional constraints widen the uncertainty of the
+paths between the two clocks by it (``CFG_CLK_EARLY`` and ``CFG_CLK_LATE``),
+and the written-back ``func`` constraints carry it. The figures below are
+those of release 1.6's final layout (run 50), with the window applied.
+
+=================================  ============  ============
+Worst slack between the clocks     SS            FF
+=================================  ============  ============
+``clk`` to ``cfg_clk``, setup      +146.8 ps     +387.4 ps
+``clk`` to ``cfg_clk``, hold       +98.1 ps      +19.3 ps
+``cfg_clk`` to ``clk``, setup      +91.5 ps      +321.2 ps
+``cfg_clk`` to ``clk``, hold       +68.1 ps      +22.2 ps
+=================================  ============  ============
+
+The window is set between the pins, not between the block's registers.
+Inside the block the ``clk`` tree reaches its registers 260 ps after the pin
+at SS and 155 ps at FF, and the ``cfg_clk`` tree 150 ps and 92 ps, so a
+parent that balances the two pins through the timing models' clock-tree
+arcs delivers ``cfg_clk`` 110 ps late at SS and 63 ps late at FF, beyond the
+window at SS. The parent therefore balances ``cfg_clk``'s pin against
+``clk``'s pin, as a clock generated from ``clk``. A divider flop and one
+buffer (DFFHQNx2 and BUFx12f into 20 fF) take 52 ps at FF and 101 ps at SS
+in the kit's views, which the parent's tree takes out of the ``clk`` branch.
+Releases 1.0 to 1.5 were signed off with the two edges aligned and accept no
+window.
 The AXI4-Lite master and the ``irq`` receiver run on ``cfg_clk`` or its phase
 at the boundary. ``rst_n`` must also reset both stream sources, the query
 receiver and the KV interconnect's side of ``m_axi``. ``cfg_rst_n`` must also

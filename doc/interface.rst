@@ -323,7 +323,9 @@ address or resource. Edges are counted from a pass boundary as in section 3.
      - The set wins, and the bit stays set (section 8.6).
    * - Configuration access to a core resource and a core reset
      - Core
-     - The access completes with SLVERR (section 7).
+     - A write that the core made before it saw the reset is answered OKAY.
+       Every other access completes with SLVERR, and the write is not
+       applied (section 7.4).
 
 A position write does not wait for an advance, and the advance of the state
 tables proceeds whatever the counter holds.
@@ -395,9 +397,12 @@ behaviour of every port under a core reset alone is given below.
      - Kept, and the reset raises no event
 
 The system resets both stream sources, the query receiver and its side of
-``m_axi`` with ``rst_n``. An access to a core resource completes with SLVERR
-while the registered core reset is high, and so does one already in flight
-when it rises. Such a read returns 0 and such a write is not applied. The
+``m_axi`` with ``rst_n``. An access to a core resource that the slave
+decodes while the registered core reset is high completes with SLVERR. Such
+a read returns 0 and such a write is not applied. The core applies no write
+once it sees the registered core reset, and a write already in flight when
+the reset rises is answered OKAY where the core made it and SLVERR where it
+did not (section 7.4). The
 core reset clears the position, ``STATE_VALID`` and ``UNFRAMED`` and keeps
 every table. It keeps the W1C bits of ``STATUS``, but an event whose toggle
 changes less than two ``clk`` cycles before the registered core reset rises
@@ -463,6 +468,75 @@ access from the idle slave, and it completes normally. After a core reset, an
 access to a core resource presented in the first ``cfg_clk`` cycle after
 edge R reaches the core after the registered reset has fallen, and it
 completes with OKAY. A local register access is unaffected by a core reset.
+
+7.4 Access in flight at a core reset
+------------------------------------
+
+From release 1.6 on, the response of a write to a core resource that is in
+flight at a core reset tells whether the core applied it. Edges count as in
+section 8.6, from the ``cfg_clk`` edge that takes the access (edge 0), and
+edge E is the first ``clk`` edge that samples ``rst_n`` low. The core sees
+the registered core reset from edge E+1 and the slave from the first
+``cfg_clk`` edge after E. The rules are listed below.
+
+* The core applies no ``PAGE``, ``POSITION``, state-table or step-table write
+  from edge E+1 on. A write that it made at or before edge E is kept.
+* A write that the core made is answered OKAY, and one that it did not make
+  is answered SLVERR. Every such write is answered, at the latest on its
+  normal response edge.
+* A read in flight completes with SLVERR and data 0 unless its data reached
+  the slave before the slave saw the reset.
+* A ``POSITION`` write follows the same rules, but the core reset then clears
+  the position, so it reads 0 after the reset whatever the answer.
+
+The outcome at each edge E is given below for a core reset alone, an access
+whose macro is free and a master that holds ``s_axil_bready`` and
+``s_axil_rready`` high. A cell gives the response, the edge at which it is
+transferred and whether the write was applied. The ``PAGE`` and table rows
+were measured on the RTL by the testbench's ``core_reset`` test. An access
+that waits for its macro (section 6) is written by the core later by its
+wait, and the rules above hold with its own edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Edge E
+     - ``PAGE`` write
+     - State or step table write
+     - ``PAGE`` read
+   * - Core write at edge
+     - 6
+     - 4
+     - None
+   * - Response without a reset
+     - OKAY at 12
+     - OKAY at 8
+     - OKAY at 12
+   * - 0, 1
+     - SLVERR at 4, not applied
+     - SLVERR at 4, not applied
+     - SLVERR at 4, data 0
+   * - 2, 3
+     - SLVERR at 6, not applied
+     - SLVERR at 6, not applied
+     - SLVERR at 6, data 0
+   * - 4, 5
+     - SLVERR at 8, not applied
+     - OKAY at 8, applied
+     - SLVERR at 8, data 0
+   * - 6, 7
+     - OKAY at 10, applied
+     - OKAY at 8, applied
+     - SLVERR at 10, data 0
+   * - 8, 9
+     - OKAY at 12, applied
+     - OKAY at 8, applied
+     - SLVERR at 12, data 0
+   * - 10 to 12
+     - OKAY at 12, applied
+     - OKAY at 8, applied
+     - OKAY at 12, the entry
 
 8 Error reporting
 =================

@@ -536,9 +536,12 @@ these writes, to keep the first layer from starting without them.
 
 While the registered core reset is high, configuration accesses to core
 resources (``POSITION``, the state and step tables and ``PAGE``) complete
-with SLVERR and read data 0, and a write is not applied. An access to a core
-resource already in flight when the core reset asserts also completes with
-SLVERR. The local registers answer normally during a core reset, and
+with SLVERR and read data 0, and a write is not applied. The core applies no
+write once it sees the registered core reset. From release 1.6 on, a write
+already in flight when the core reset asserts is answered OKAY where the core
+made it before it saw the reset and SLVERR where it did not, and a read in
+flight completes with SLVERR (section 20 and Poteau-QKV Interface,
+section 7.4). The local registers answer normally during a core reset, and
 ``STATUS.CORE_RESET`` reads 1. An address outside the register map answers
 SLVERR at any time.
 
@@ -1300,3 +1303,44 @@ buffers against release 1.4's 4,589, since its SRAM clocks come 5 to 34 ps
 earlier at SS. The energy of 4,507 nJ lies 593 nJ under the bar of
 5,100 nJ. The tables of ``runs/lowpower.rst`` give each SRAM's and each
 gate's figures.
+
+20 Writes at a core reset and release 1.6
+=========================================
+
+Release 1.6 is release 1.5's function with one change at the core reset,
+laid out again at 709 ps from synthesis on with release 1.5's settings, and
+replaces release 1.5 as the 1.41 GHz layout for new tape-outs. The change is
+the patch ``eco/core_reset_rtl.patch``, applied on top of release 1.5's
+patches to a copy of the sources. Release 1.6 keeps release 1.5's outline,
+pins, pin order, pin layers, macro placement, spare grid and clock gates. Its
+sign-off configuration ``signoff/poteau_qkv_corereset.toml`` takes release
+1.5's locked limits and times the paths between ``clk`` and ``cfg_clk`` with
+the arrival window of section 20.2.
+
+20.1 Writes in flight at a core reset
+-------------------------------------
+
+In releases 1.0 to 1.5 the state and step tables' write enable and the page
+table's write enable were gated by the registered configuration reset alone,
+and the core could still make a write one edge after its registered core
+reset rose. The slave answered SLVERR for every access that it still waited
+for when it saw the core reset, because that reset clears both ends of the
+handshake, whether or not the core had made the write. Release 1.6 gates both
+write enables with the registered core reset as well. The core also changes
+a toggle at every edge at which it writes a table, the page table or the
+position for the slave, and only the configuration reset clears it. The
+slave keeps the toggle's value from the edge at which it sends the request,
+and when the core reset ends the wait it answers a write OKAY if the toggle
+has moved since and SLVERR if it has not. Reads keep SLVERR with data 0.
+The outcome at each reset edge is given in the Poteau-QKV Interface,
+section 7.4. The change adds two registers, the toggle and the slave's copy.
+
+20.2 cfg_clk arrival window
+---------------------------
+
+Both clocks are created at their pins. The functional constraints of release
+1.6 accept ``cfg_clk`` at its pin from 20 ps before to 70 ps after ``clk``
+at its pin, and widen the uncertainty of the paths between the two clocks
+by that window in the direction that each check loses. The paths inside one
+clock keep the specified uncertainty. The window and the parent's part in it
+are given in the Poteau-QKV Integration Notes, section 3.
