@@ -62,6 +62,10 @@ Run    Commit    Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC    Are
 46     7921a86   release PASS    +19.4    0        +6.5     0         0      9,886     ``lowpower.rst``
 47     7921a86   release PASS    +18.5    0        +6.5     0         0      9,915     ``lowpower.rst``
 48     7921a86   release PASS    +13.3    0        +7.5     1         0      10,188    ``lowpower.rst``
+49     trial     sign-off        +51.4    0        +5.7     0         0      10,114    ``corereset.rst``
+50     cfca767   sign-off PASS   +51.4    0        +5.7     0         0      10,114    ``corereset.rst``
+51     0ca4d81   rebuild         +51.4    0        +5.7     0         0      10,114    ``corereset.rst``
+52     0ca4d81   release PASS    +51.4    0        +5.7     0         0      10,114    ``corereset.rst``
 =====  ========  ==============  =======  =======  =======  ========  =====  ========  ===============================
 
 Run 7 judged the layout of run 6 again after the stale pending row was
@@ -177,4 +181,13 @@ layouts at commit ``947a311``, releases 1.0 to 1.4 byte for byte as in runs
 release 1.0, ECO 1 and the grade, each with nothing open. Their table rows
 repeat the figures of the runs that built the same layouts (41, 37, 32, 14,
 21 and 26).
+
+Runs 49 and 50 are those of release 1.6, in ``build/corereset``. Run 49's
+last four stages had been laid out again at 4 threads by a target called
+without ``THREADS``, and its sign-off failed four checks that could not run
+(the patched copy was made again during the run, and release 1.4's final
+DEF was not built). Run 50 laid every stage out at 8 threads and is a whole
+sign-off of ``signoff/poteau_qkv_corereset.toml`` with ``--record``; the
+sign-off read +52.3 ps setup and +5.7 ps hold. Runs 51 and 52 are its
+clean rebuild and release run (``runs/corereset.rst``).
 
