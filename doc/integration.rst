@@ -635,3 +635,20 @@ spares that the spare check (``make lowpower-checks``) reports. Every spare
 register is on an ungated branch: the enable check traces each of the 122
 spare registers' clocks through buffers alone to the ``clk`` (118) or
 ``cfg_clk`` (4) port.
+
+14 Release 1.6: writes at a core reset
+======================================
+
+Release 1.6 is release 1.5's function with the change of the Poteau-QKV
+Block Specification, section 20, laid out again with release 1.5's outline,
+pins, pin order, pin layers, macro placement and spare grid. Its abstract
+takes the same place in the parent, and the ports and register map are
+release 1.5's. Only the response of a write in flight at a core reset
+differs (Poteau-QKV Interface, section 7.4). ``make corereset-views`` writes
+its files to ``build/corereset/final`` and ``build/corereset/views``, with
+the names and contents of section 2, and its written-back ``func``
+constraints carry the ``cfg_clk`` window of section 3, which the parent must
+meet. It replaces release 1.5 for new tape-outs. The chain report
+``build/corereset/place/scan_chains.rpt`` gives its scan order. On the
+workload it draws 61.92 mW at TT (run 50), with the same caveat on the SRAM
+views as release 1.5, and its static IR drop is 2.15% on its worst rail.
