@@ -244,3 +244,18 @@ and ``--release`` in run 52, and the project's own checks on run 50's build.
 Release 1.6 is commit ``0ca4d81``. The later commits change documents, run
 records and ``tools/README.rst`` only. It replaces release 1.5 as the
 1.41 GHz layout for new tape-outs.
+
+9 CI
+====
+
+``.ci/run`` passed on a clean checkout of commit ``5216498`` with an empty
+home folder and an empty build folder: 67 steps, 0 failed, in about
+62 minutes, of which the first 20 ran beside run 52. Release 1.6's steps
+took (seconds): ``cr-source`` 1, and in its branch ``cr-function`` 52,
+``cr-layout`` 226, ``cr-layout-gate`` 0, ``cr-early`` 255,
+``cr-enable-check`` 5, ``cr-gated-known`` 5, ``cr-clock-pairs`` 207 and
+``cr-equivalence`` 25, then ``cr-checks`` 91 after the join. The
+``layout-checks-fail`` step, with the two new fanout inputs, took 14. The
+longest branch was that of releases 1.2 to 1.4, with ``eco2-equivalence``
+(731) and ``eco2-proof-fails`` (375).
+
